@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. verification.rst : Citadel-DSB verification plan and vector format
+.. ===========================================================================
+
+==================================
+Citadel-DSB verification plan
+==================================
+
+1 Approach
+==========
+
+A bit-exact reference model (``model/``) implements the specification in
+Python. Its case generator writes each run's west-port stimulus and the
+expected east-port symbols into ``tests/cases/NAME/``. The self-checking
+testbench (``tb/dsb_tb.sv``) replays the stimulus cycle by cycle into
+``dsb_top``, checks every symbol against the expected list, its order within
+its slot and the port rules, and prints the figures below.
+
+2 Vector files
+==============
+
+Each case folder holds three files, read with ``$readmemh``.
+
+``meta.hex`` has one 32-bit word per line.
+
+====  ======================================
+Line  Content
+====  ======================================
+0     number of lines in ``stim.hex``
+1     number of lines in ``expect.hex``
+====  ======================================
+
+``stim.hex`` has one 40-bit word per clock cycle. Line ``i`` is applied
+before rising edge ``i`` of ``clk``.
+
+=======  ===================================================
+Bits     Field
+=======  ===================================================
+[39]     ``rst_n`` asserted (low) in this cycle
+[38]     ``test_mode``
+[37]     ``s_axis_tvalid``
+[36:35]  ``s_axis_tuser``
+[34]     ``s_axis_tlast``
+[33:32]  zero
+[31:0]   ``s_axis_tdata``
+=======  ===================================================
+
+``expect.hex`` has one 104-bit word per expected data symbol, grouped by
+global slot and in index order within a slot.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+[103:99]   zero
+[98]       uncontended: the symbol counts toward the latency figure
+[97]       optional: the symbol may be missing (cut by a reset)
+[96]       ``m_axis_tlast``
+[95:64]    line of ``stim.hex`` that carried the symbol's last chip
+[63:0]     ``m_axis_tdata``
+=========  ===========================================================
+
+3 Runs
+======
+
+The bench takes ``+case=NAME``. The runs are listed below.
+
+===================  ==========================================================
+Case                 Content
+===================  ==========================================================
+``full_load``        32 slots, aligned starts, the first data symbol of every period in every slot; the power workload
+``single_slot``      one active slot, uncontended latency
+``staggered``        staggered starts and packet lengths
+``one_partition``    the eight slots of partition 0 busy, the rest idle
+``idle``             chips streaming, every slot idle
+``limits``           largest Doppler rate, code drift and packet length, a large first correction
+``descriptors``      late, duplicate and busy-slot descriptors, gain-table writes during traffic
+``drain_reload``     a pass that ends right after the final pilots, a slot reloaded after its drain
+``reset_func``       reset in mid-traffic, beats at every edge around the release
+``reset_test_mode``  the same in ``test_mode``
+===================  ==========================================================
+
+4 Figures
+=========
+
+The bench prints ``FIGURE NAME VALUE`` lines.
+
+=====================================  =========================================================
+Figure                                 Meaning
+=====================================  =========================================================
+``chip_interval_cycles``               largest interval between chip beats that the full-load run sustained
+``slots_per_partition``                ``SLOTS``
+``symbol_interval_cycles``             shortest mean interval between east beats over 64 consecutive symbols (full load)
+``uncontended_symbol_latency_cycles``  largest latency of a symbol marked uncontended
+=====================================  =========================================================
