@@ -2,9 +2,9 @@
 .. specification.rst : Citadel-DSB functional specification
 .. ===========================================================================
 
-================================
+====================================
 Citadel-DSB functional specification
-================================
+====================================
 
 1 Design
 ========
@@ -93,7 +93,8 @@ Port                   Dir   Width  Edge    Use
 ``scan_out``           out   16     south   scan chain outputs
 =====================  ====  =====  ======  ====================================
 
-The west input has no ``tready``. A beat with ``tuser`` = 3 is ignored.
+The west input has no ``tready``. A beat with ``tuser`` = 3 is treated as if
+``s_axis_tvalid`` were low.
 ``s_axis_tlast`` is read only on descriptor and configuration beats.
 
 3.1 Chip beats
@@ -143,15 +144,19 @@ bits [15:0], followed by the data words.
 ==================  =====  ==================================================
 Address             Words  Register
 ==================  =====  ==================================================
-0x0000              2      drift shift ``K`` in data bits [4:0] (reset 22)
+0x0000              2      drift shift ``K`` in data bits [4:0] (reset 22),
+                           written only while every slot is free
 0x1000 + n          3      gain row n (n = 0 .. 63): data word 1 is row bits
                            [31:0], data word 2 is row bits [63:32]
 ==================  =====  ==================================================
 
 A packet whose word count differs from the table, or whose address is not
 listed, is dropped whole. A new packet starts on the first word after a
-``tlast``, and a packet is cut short by a beat of another kind; a cut packet is
-dropped. Chip beats inside a packet are accepted as chips.
+``tlast``. A descriptor word inside a configuration packet, or a
+configuration word inside a descriptor, cuts the packet short. The cut packet
+is dropped and the cutting word starts a new packet of its own kind. Chip
+beats do not cut a packet and are accepted as chips. Unlisted bits of every
+word are ignored.
 
 3.3 Symbols
 -----------
@@ -176,8 +181,9 @@ symbols of one slot leave in index order. The order between slots is free.
 =======================
 
 The top drops a descriptor whose start chip has already been accepted at the
-west port, that is when the difference ``S - N`` modulo 2^16 is 2^15 or more,
-where ``N`` is the index that the next chip beat will carry. The descriptor
+west port when its last word arrives, that is when the difference ``S - N``
+modulo 2^16 is 2^15 or more, where ``N`` is the index that the next chip beat
+will carry. The descriptor
 is otherwise passed to its partition, where it is dropped if the local slot is
 not free. A slot is busy from an accepted descriptor until its last data word
 has been read from the snapshot, and it is free again no later than the cycle

@@ -67,7 +67,7 @@ The bench takes ``+case=NAME``. The runs are listed below.
 ===================  ==========================================================
 Case                 Content
 ===================  ==========================================================
-``full_load``        32 slots, aligned starts, the first data symbol of every period in every slot; the power workload
+``full_load``        32 slots, aligned starts, the first data symbol of every period in every slot, also the power workload
 ``single_slot``      one active slot, uncontended latency
 ``staggered``        staggered starts and packet lengths
 ``one_partition``    the eight slots of partition 0 busy, the rest idle
