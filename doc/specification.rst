@@ -333,8 +333,8 @@ Bits        Field
 ==========  =================================
 
 A first pilot (m = 0) ignores the stored row. The row is read from the macro
-that the slot's flag names and written, updated, to the other one, and the
-flag is flipped.
+that the slot's flag names. The updated row is written to whichever sums macro
+the read of that cycle leaves free, and the flag records which one holds it.
 
 For m >= 1 the update also carries the residual set of period ``m - 1``:
 
@@ -350,9 +350,10 @@ the period it serves.
 7.5 Gain-table writes
 ---------------------
 
-A gain row is gathered from its two data words and written in the cycle
-after its last word arrives. ``pilot_select`` issues no pilot in that cycle,
-so the write never meets a read and no row is lost.
+A gain row is gathered from its two data words. ``pilot_select`` issues no
+pilot in the cycle after the row's last word arrives, and the row is written
+no later than the gain read that this skip frees. Every pilot issued after the
+skip sees the new row, and no row is lost or torn.
 
 8 Data pass
 ===========
