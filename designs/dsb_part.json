@@ -1,0 +1,83 @@
+{
+  "top": "dsb_part",
+  "files": [
+    "rtl/common/dsb_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/snap_ram.sv",
+    "rtl/common/trig_rom.sv",
+    "rtl/part/corr_bank.sv",
+    "rtl/part/dsb_part.sv",
+    "rtl/part/fe_lane.sv",
+    "rtl/part/fe_window.sv",
+    "rtl/part/slot_ctx.sv",
+    "rtl/part/snap_ctrl.sv",
+    "rtl/part/sym_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dsb_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/common/ls_ram.sv",
+      "rtl/common/rst_sync.sv",
+      "rtl/top/desc_load.sv",
+      "rtl/top/dsb_top.sv",
+      "rtl/top/in_parse.sv",
+      "rtl/top/ls_update.sv",
+      "rtl/top/out_merge.sv",
+      "rtl/top/phase_meas.sv",
+      "rtl/top/pilot_select.sv",
+      "rtl/top/small_fifo.sv",
+      "tb/dsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+case=full_load",
+      "+case=single_slot",
+      "+case=staggered",
+      "+case=one_partition",
+      "+case=idle",
+      "+case=limits",
+      "+case=descriptors",
+      "+case=drain_reload",
+      "+case=reset_func",
+      "+case=reset_test_mode"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dsb_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

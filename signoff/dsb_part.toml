@@ -1,0 +1,61 @@
+# =============================================================================
+# dsb_part.toml : partition sign-off configuration
+# =============================================================================
+
+include = "signoff/dsb_part.limits.toml"
+design  = "designs/dsb_part.json"
+
+# Kit memory
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The top's memory, for the bench around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Power workload
+[power]
+workload = "case=full_load"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained during layout"
+
+# =============================================================================
+# Implementation: modes, port budgets and files of the layout flow
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsb_part.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dsb_part.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsb_part.shift.sdc"]
+
+# Port budgets of the partition's SDC, with a top register next to each pin
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[files]
+synth = "build/synth/dsb_part/dsb_part.v"
+def   = "build/dsb_part/4_place.def"
