@@ -11,11 +11,11 @@ Citadel-DSB functional specification
 
 Citadel-DSB is a Doppler-rate-compensated despreader bank for a low-orbit
 E-SSA gateway demodulator. The demodulator replays each capture window
-faster than real time, and the bank despreads 32 overlapping packets per
-pass. It is built in IHP SG13G2 for a 115 MHz clock (8.695 ns) as one top
+faster than real time, and the bank despreads up to 24 overlapping packets
+per pass. It is built in IHP SG13G2 for a 115 MHz clock (8.695 ns) as one top
 level, ``dsb_top``, holding four identical hardened partitions, ``dsb_part``
-(instances ``u_part0`` to ``u_part3``). Each partition serves ``SLOTS`` = 8
-packet slots. Global slot ``g`` lives in partition ``g / SLOTS`` as local slot
+(instances ``u_part0`` to ``u_part3``). Each partition serves ``SLOTS`` = 6
+packet slots, chosen after the first synthesis (section 1.2). Global slot ``g`` lives in partition ``g / SLOTS`` as local slot
 ``g mod SLOTS``.
 
 The data flow of one slot is as follows.
@@ -44,12 +44,25 @@ Name                        Value     Meaning
 ``SF``                      16        chips per symbol
 ``SYMBOLS_PER_PERIOD``      8         symbol 0 of each period is the pilot
 ``PERIOD_CHIPS``            128       chips per period
-``SLOTS``                   8 (or 6)  slots per partition
+``SLOTS``                   6         slots per partition (8 also builds)
 ``CHIP_INTERVAL``           SLOTS/2   cycles between chip beats in a pass
-``LAG``                     73 (75)   snapshot lag in words at SLOTS 8 (6)
+``LAG``                     75        snapshot lag in words (73 at SLOTS 8)
 ``WINDOW_BEATS``            32        chip beats held by each window
 ``DRIFT_CHIPS``             24        largest code drift behind nominal
 ==========================  ========  =======================================
+
+1.2 Slot count
+--------------
+
+``SLOTS`` may be 6 or 8, and elaboration fails for any other value. The
+first synthesis gave 26,984 cells per partition at 8 slots and 24,776 at 6.
+The plan takes whichever count brings a partition nearer its estimate of
+17,000 cells, so the design is built with 6 slots, 24 global slots and a chip
+interval of 3 cycles. The window, the lanes and the port registers do not
+scale with the slot count, which is why the saving is small.
+
+1.3 Notation
+------------
 
 A number written ``x >>> k`` is an arithmetic shift right (rounding toward
 minus infinity). ``wrapN(x)`` keeps the low N bits as a two's-complement
@@ -128,7 +141,7 @@ with ``tlast`` set.
 ====  =======  ==============================================================
 Word  Bits     Field
 ====  =======  ==============================================================
-0     [4:0]    global slot
+0     [4:0]    global slot (a slot of 4 x SLOTS or more drops the descriptor)
 0     [15:8]   periods ``P`` (1 .. 255; 0 drops the descriptor)
 0     [31:16]  start chip ``S`` (capture chip index of chip 0)
 1     [15:0]   code

@@ -67,10 +67,10 @@ The bench takes ``+case=NAME``. The runs are listed below.
 ===================  ==========================================================
 Case                 Content
 ===================  ==========================================================
-``full_load``        32 slots, aligned starts, the first data symbol of every period in every slot, also the power workload
+``full_load``        every slot (24), aligned starts, the first data symbol of every period in every slot, also the power workload
 ``single_slot``      one active slot, uncontended latency
 ``staggered``        staggered starts and packet lengths
-``one_partition``    the eight slots of partition 0 busy, the rest idle
+``one_partition``    the six slots of partition 0 busy, the rest idle
 ``idle``             chips streaming, every slot idle
 ``limits``           largest Doppler rate, code drift and packet length, a large first correction
 ``descriptors``      late, duplicate and busy-slot descriptors, gain-table writes during traffic

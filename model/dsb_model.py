@@ -3,19 +3,42 @@
 # dsb_model.py : bit-exact reference model of the despreader bank
 # =============================================================================
 
+import os
+import re
+
 from gen_trig_rom import cos8, sin8
 
 # =============================================================================
 # Constants
 # =============================================================================
 
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "common", "dsb_pkg.sv")
+
+
+def package_slots(path=PACKAGE):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise RuntimeError(f"cannot read SLOTS from {path}: {error}") from error
+    found = re.findall(r"^\s*localparam\s+int\s+SLOTS\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{path} does not hold exactly one 'localparam int SLOTS = N;'")
+    slots = int(found[0])
+    if slots not in (6, 8):
+        raise RuntimeError(f"{path} sets SLOTS = {slots}, the model supports 6 or 8")
+    return slots
+
+
 SF                 = 16
 SYMBOLS_PER_PERIOD = 8
 PERIOD_CHIPS       = 128
-SLOTS              = 8
+PILOT_WORDS        = SF // 2
+SLOTS              = package_slots()
 PARTITIONS         = 4
 GLOBAL_SLOTS       = SLOTS * PARTITIONS
 CHIP_INTERVAL      = SLOTS // 2
+LAG                = {8: 73, 6: 75}[SLOTS]
 DRIFT_SHIFT_RESET  = 22
 GAIN_ROWS          = 64
 UPDATE_CHIP        = 48
@@ -34,11 +57,17 @@ SINE   = [sin8(index) for index in range(256)]
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 
 # Windows around the slot's last chip, in cycles, inside which the outcome of
-# a descriptor or a gain write is left open by the specification.
-BUSY_SURE_CYCLES    = 400
-FREE_SURE_CYCLES    = 800
-GAIN_READ_CYCLES    = 200
-WINDOW_LEAD         = 30
+# a descriptor or a gain write is left open by the specification. A slot
+# writes one snapshot word per turn of SLOTS cycles and reads its last data
+# word LAG words after writing it, which is LAG - PILOT_WORDS turns after the
+# last chip. Its last symbol leaves within the symbol latency bound or soon
+# after that read, whichever is later.
+SYMBOL_LATENCY_CYCLES = 640
+DRAIN_CYCLES          = (LAG - PILOT_WORDS) * SLOTS
+BUSY_SURE_CYCLES      = DRAIN_CYCLES - 120
+FREE_SURE_CYCLES      = max(SYMBOL_LATENCY_CYCLES, LAG * SLOTS) + 160
+GAIN_READ_CYCLES      = 200
+WINDOW_LEAD           = 30
 
 
 class StimulusError(Exception):
@@ -489,6 +518,8 @@ class Model:
                 continue
             if lead < 8:
                 raise StimulusError(f"descriptor at line {line} leads its start chip by {lead} beats only")
+            if packet.slot >= GLOBAL_SLOTS:
+                raise StimulusError(f"descriptor at line {line} names slot {packet.slot}, which does not exist")
 
             # Busy slot
             older = previous.get(packet.slot)

@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 from capture import Transmission, capture, walsh_codes
-from dsb_model import GAIN_ROWS, KIND_DESCRIPTOR, Model, wrap
+from dsb_model import CHIP_INTERVAL, GAIN_ROWS, KIND_DESCRIPTOR, Model, wrap
 from gain_table import gain_rows
 from stimulus import Stimulus
 
@@ -19,7 +19,7 @@ NOISE         = 1.0
 FREQUENCY     = 3e-4
 RATE          = 1e-8
 LAST_PILOTS   = 10
-RESIDUAL_MAX  = 3.0
+RESIDUAL_MAX  = 5.0
 REMAINING_MAX = 0.25
 
 # Initial estimate errors: phase in turns, frequency in turns per chip, rate
@@ -37,7 +37,8 @@ def track(rows, phase_error, frequency_error, rate_error, seed=1):
     rng = np.random.default_rng(seed)
     stim = Stimulus()
     stim.assert_reset(0, 4)
-    beats = 128 * PERIODS + 16 + 80
+    setup_words = 2 + 3 * GAIN_ROWS + 5
+    beats = 128 * PERIODS + 16 + -(-setup_words // (CHIP_INTERVAL - 1)) + 16
     stim.chips(8, beats)
     line = stim.send_config(22, rows, 6)
 

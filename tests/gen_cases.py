@@ -13,9 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from capture import Transmission, capture, clipped_share, walsh_codes    # noqa: E402
-from dsb_model import (DRIFT_SHIFT_ADDRESS, GAIN_ADDRESS,                 # noqa: E402
-                       KIND_CONFIG, KIND_DESCRIPTOR, Model, StimulusError,
-                       descriptor_words, gain_fields, gain_row, read_hex, write_hex)
+from dsb_model import (CHIP_INTERVAL, DRIFT_SHIFT_ADDRESS, FREE_SURE_CYCLES,  # noqa: E402
+                       GAIN_ADDRESS, GLOBAL_SLOTS, KIND_CONFIG, KIND_DESCRIPTOR,
+                       SLOTS, Model, StimulusError, descriptor_words, gain_fields,
+                       gain_row, read_hex, write_hex)
 from gain_table import gain_rows, row_packet                              # noqa: E402
 from stimulus import Stimulus                                             # noqa: E402
 
@@ -27,7 +28,7 @@ RESET_LINES     = 4
 FIRST_BEAT_LINE = 6
 FIRST_CHIP_LINE = 8
 STREAM_BEATS    = 1600
-TAIL_LINES      = 800
+TAIL_LINES      = FREE_SURE_CYCLES
 LEAD_BEATS      = 12
 MIN_LEAD_BEATS  = 8
 WINDOW_LEAD     = 32
@@ -188,22 +189,26 @@ def aligned_case(name, seed, slots, amplitude, signal_of_slot, loaded=True, chec
     return case, list(signals.values())
 
 
+def paired(slot):
+    return slot % (GLOBAL_SLOTS // 2)
+
+
 def full_load():
-    # Slots g and g + 16 despread one transmission with their own estimates.
-    # Sixteen orthogonal transmissions decode cleanly, where 32 independent
-    # packets at 16 chips a symbol would leave interference as strong as the
-    # signal.
-    case, signals = aligned_case("full_load", 101, range(32), 7.0, lambda slot: slot % 16, check_errors=True)
+    # Slots g and g + GLOBAL_SLOTS / 2 despread one transmission with their
+    # own estimates. Half as many orthogonal transmissions as slots decode
+    # cleanly, where one independent packet per slot at 16 chips a symbol
+    # would leave interference as strong as the signal.
+    case, signals = aligned_case("full_load", 101, range(GLOBAL_SLOTS), 7.0, paired, check_errors=True)
     return case.build(case.last_chip_line(signals) + TAIL_LINES)
 
 
 def idle(length):
-    case, _ = aligned_case("idle", 101, range(32), 7.0, lambda slot: slot % 16, loaded=False)
+    case, _ = aligned_case("idle", 101, range(GLOBAL_SLOTS), 7.0, paired, loaded=False)
     return case.build(length)
 
 
 def one_partition(length):
-    case, _ = aligned_case("one_partition", 303, range(8), 10.0, lambda slot: slot)
+    case, _ = aligned_case("one_partition", 303, range(SLOTS), 10.0, lambda slot: slot)
     return case.build(length)
 
 
@@ -215,7 +220,7 @@ def single_slot():
     end = case.configure(FIRST_BEAT_LINE)
     lines = case.stim.reserve(5, end + 1)
     signal = case.transmission(3, case.next_index(lines[-1]) + LEAD_BEATS, case.codes[5], 120.0)
-    case.load(lines, 13, signal, **case.errors())
+    case.load(lines, SLOTS + 5, signal, **case.errors())
     return case.build(case.last_chip_line([signal]) + TAIL_LINES)
 
 
@@ -229,8 +234,8 @@ def staggered():
     # Starts on symbol boundaries, and codes coloured so that packets that
     # overlap never share one, which keeps them orthogonal.
     while True:
-        starts = first + 16 * rng.integers(0, 36, size=32)
-        periods = np.concatenate([[1, 2, 3, 4], rng.integers(1, 5, size=28)])
+        starts = first + 16 * rng.integers(0, 36, size=GLOBAL_SLOTS)
+        periods = np.concatenate([[1, 2, 3, 4], rng.integers(1, 5, size=GLOBAL_SLOTS - 4)])
         rng.shuffle(periods)
         codes = color_codes(starts, periods)
         if codes is not None:
@@ -281,9 +286,9 @@ def limits():
     pulled = case.transmission(9, start, case.codes[14], 12.0)
 
     case.load(groups[0], 2, falling, **case.errors())
-    case.load(groups[1], 9, rising, **case.errors())
-    case.load(groups[2], 20, quarter, **dict(case.errors(), phase_error=0.24))
-    case.load(groups[3], 27, pulled, **dict(case.errors(), frequency_error=1e-4, rate_error=4e-9))
+    case.load(groups[1], SLOTS + 1, rising, **case.errors())
+    case.load(groups[2], 2 * SLOTS + 4, quarter, **dict(case.errors(), phase_error=0.24))
+    case.load(groups[3], 3 * SLOTS + 3, pulled, **dict(case.errors(), frequency_error=1e-4, rate_error=4e-9))
     return case.build(case.last_chip_line(case.transmissions[0]) + TAIL_LINES)
 
 
@@ -312,12 +317,13 @@ def descriptors():
     start = case.next_index(groups[-1][-1]) + LEAD_BEATS
     batch = [case.transmission(periods, start, case.codes[code], 12.0)
              for periods, code in ((4, 2), (3, 7), (4, 12))]
-    for lines, slot, signal in zip(groups, (4, 12, 21), batch):
+    busy = SLOTS + 4
+    for lines, slot, signal in zip(groups, (4, busy, 2 * SLOTS + 5), batch):
         case.load(lines, slot, signal, **case.errors())
     line = groups[-1][-1]
 
     # Duplicate for a busy slot
-    words = descriptor_words(12, 2, start + 40, case.codes[9], 0, 0, 0, 0)
+    words = descriptor_words(busy, 2, start + 40, case.codes[9], 0, 0, 0, 0)
     line = stim.send(KIND_DESCRIPTOR, words, line + 1)
 
     # Late descriptors, the first naming the chip just accepted
@@ -331,7 +337,7 @@ def descriptors():
     words = descriptor_words(8, 2, case.next_index(line) + 40, 0x1234, 0, 0, 0, 0)
     line = stim.send(KIND_DESCRIPTOR, words[:4], line + 1)
     line = stim.send(KIND_DESCRIPTOR, words + [0], line + 1)
-    words = descriptor_words(10, 0, case.next_index(line) + 40, 0x1234, 0, 0, 0, 0)
+    words = descriptor_words(9, 0, case.next_index(line) + 40, 0x1234, 0, 0, 0, 0)
     line = stim.send(KIND_DESCRIPTOR, words, line + 1)
 
     # A descriptor cut by a configuration beat, and the rest of it
@@ -360,7 +366,7 @@ def descriptors():
     # Second valid batch, in slots that dropped a descriptor before
     groups = case.reserve_descriptors(3, line + 1)
     second = on_grid(start, case.next_index(groups[-1][-1]) + LEAD_BEATS)
-    for lines, slot, code in zip(groups, (6, 8, 28), (0, 10, 15)):
+    for lines, slot, code in zip(groups, (6, 8, GLOBAL_SLOTS - 4), (0, 10, 15)):
         signal = case.transmission(2, second, case.codes[code], 12.0)
         case.load(lines, slot, signal, **case.errors())
 
@@ -384,7 +390,7 @@ def drain_reload():
     end = case.configure(FIRST_BEAT_LINE)
     groups = case.reserve_descriptors(4, end + 1)
     start = case.next_index(groups[-1][-1]) + LEAD_BEATS
-    slots = (1, 10, 19, 28)
+    slots = (1, SLOTS + 2, 2 * SLOTS + 3, 3 * SLOTS + 4)
     signals = [case.transmission(2, start, case.codes[code], 12.0) for code in (3, 8, 13, 0)]
     for lines, slot, signal in zip(groups, slots, signals):
         case.load(lines, slot, signal, **case.errors())
@@ -394,11 +400,11 @@ def drain_reload():
     stim.truncate(first_pass[last_chip + 2] + 1)
     last_line = case.chip_line(last_chip)
 
-    # Slot 10 reloaded once its packet has surely left
+    # Second slot reloaded once its packet has surely left
     lines = stim.reserve(5, last_line + TAIL_LINES + 20)
     beats = stim.chips(lines[-1] + 1, 200)
     reload = case.transmission(1, case.next_index(lines[-1]) + WINDOW_LEAD, case.codes[8], 12.0)
-    case.load(lines, 10, reload, **case.errors())
+    case.load(lines, slots[1], reload, **case.errors())
     last_reload = reload.start + reload.chips - 1
     stim.truncate(beats[last_reload - case.next_index(lines[-1]) + 2] + 1)
     return case.build(case.chip_line(last_reload) + TAIL_LINES)
@@ -409,9 +415,9 @@ def drain_reload():
 # =============================================================================
 
 def reset_case(name, seed, test_mode):
-    # Chip beats keep their four-line grid through the reset. The release line
-    # sits one line before a chip beat, which the port drops in functional
-    # mode and takes as chip 0 in test mode.
+    # Chip beats keep their grid through the reset. The release line sits one
+    # line before a chip beat, which the port drops in functional mode and
+    # takes as chip 0 in test mode.
     case = Case(name, seed, test_mode=test_mode, drift_shift=12)
     stim = case.stim
     case.stream()
@@ -421,31 +427,33 @@ def reset_case(name, seed, test_mode):
     before = [case.transmission(3, start, case.codes[1], 12.0),
               case.transmission(2, start + 96, case.codes[5], 12.0),
               case.transmission(2, start + 400, case.codes[9], 12.0)]
-    for lines, slot, signal in zip(groups, (3, 17, 26), before):
+    for lines, slot, signal in zip(groups, (3, 2 * SLOTS + 1, 3 * SLOTS + 2), before):
         case.load(lines, slot, signal, **case.errors())
 
-    # Reset for five lines in mid-packet, with a beat in every line around it
+    # Reset for five lines in mid-packet, with gain rows in every line between
+    # the chip beats around it
     chip = case.chip_line(start + 330)
-    release = chip + 3
+    release = chip + CHIP_INTERVAL - 1
     stim.assert_reset(release - 5, 5)
-    for gap in range(-3, 4):
-        first = chip + 4 * gap + 1
-        row = 40 + gap
+    free = [line for line in range(chip - 3 * CHIP_INTERVAL + 1, chip + 5 * CHIP_INTERVAL)
+            if stim.beats[line] is None]
+    for number, first in enumerate(range(0, len(free) - 2, 3)):
+        row = 37 + number
         for offset, word in enumerate(row_packet(row, gain_rows()[row])):
-            stim.place(first + offset, KIND_CONFIG, word, last=int(offset == 2))
+            stim.place(free[first + offset], KIND_CONFIG, word, last=int(offset == 2))
 
     # New epoch: the drift shift is back at 22 and the gain table is reloaded.
     # Slot 5's frequency would drift its code by a sample over the packet at
     # the old shift of 12.
     case.epoch = 1
     case.drift_shift = 22
-    end = case.configure(release + 4 * 4, drift_shift=False)
+    end = case.configure(free[-1] + 1, drift_shift=False)
     groups = case.reserve_descriptors(3, end + 1)
     start = case.next_index(groups[-1][-1]) + LEAD_BEATS
     after = [case.transmission(2, start, case.codes[1], 12.0),
              case.transmission(2, start, case.codes[5], 12.0),
              case.transmission(2, start, case.codes[11], 12.0, frequency=0.004)]
-    for lines, slot, signal in zip(groups, (3, 17, 5), after):
+    for lines, slot, signal in zip(groups, (3, 2 * SLOTS + 1, 5), after):
         case.load(lines, slot, signal, **case.errors())
     return case.build(case.last_chip_line(after) + TAIL_LINES)
 

@@ -20,12 +20,12 @@ set dbu   [$block getDefUnits]
 # Outline
 # -----------------------------------------------------------------------------
 
-# Sized from the first synthesis at SLOTS = 8: 547,000 um2 of cells, 97,000
+# Sized from the first synthesis at SLOTS = 6: 468,000 um2 of cells, 82,000
 # more for the scan flip-flops and 159,000 of memories take 52% of a
-# 1758.72 x 880.74 um core, long side west to east at 2:1. A whole number of
+# 1648.80 x 824.04 um core, long side west to east at 2:1. A whole number of
 # sites and rows, inside a margin of ten sites and one row.
-set die_width  1768.32
-set die_height  888.30
+set die_width  1658.40
+set die_height  831.60
 set margin_x      4.80
 set margin_y      3.78
 

@@ -5,7 +5,7 @@
 package dsb_pkg;
 
   // Sizing
-  localparam int SLOTS          = 8;
+  localparam int SLOTS          = 6;
   localparam int PARTITIONS     = 4;
   localparam int GLOBAL_SLOTS   = SLOTS * PARTITIONS;
   localparam int CHIP_INTERVAL  = SLOTS / 2;
