@@ -339,56 +339,60 @@ module corr_bank
     rotate_sine   <= sine;
   end
 
-  // Derotation
-  logic signed [21:0] derotated_i;
-  logic signed [21:0] derotated_q;
+  // Derotation products, summed in the next stage
+  logic               product_valid;
+  logic               product_clk;
+  logic [2:0]         product_slot;
+  logic [10:0]        product_index;
+  logic               product_last;
+  logic signed [20:0] product_ic;
+  logic signed [20:0] product_qs;
+  logic signed [20:0] product_qc;
+  logic signed [20:0] product_is;
 
-  assign derotated_i = rotate_i * rotate_cosine + rotate_q * rotate_sine;
-  assign derotated_q = rotate_q * rotate_cosine - rotate_i * rotate_sine;
-
-  logic               round_valid;
-  logic               round_clk;
-  logic [2:0]         round_slot;
-  logic [10:0]        round_index;
-  logic               round_last;
-  logic signed [21:0] round_i;
-  logic signed [21:0] round_q;
-
-  clock_gate u_round_gate (
+  clock_gate u_product_gate (
     .clk       (clk),
     .enable    (rotate_valid),
     .scan_en   (scan_en),
-    .gated_clk (round_clk)
+    .gated_clk (product_clk)
   );
 
-  always_ff @(posedge round_clk) begin
-    round_slot  <= rotate_slot;
-    round_index <= rotate_index;
-    round_last  <= rotate_last;
-    round_i     <= derotated_i;
-    round_q     <= derotated_q;
+  always_ff @(posedge product_clk) begin
+    product_slot  <= rotate_slot;
+    product_index <= rotate_index;
+    product_last  <= rotate_last;
+    product_ic    <= rotate_i * rotate_cosine;
+    product_qs    <= rotate_q * rotate_sine;
+    product_qc    <= rotate_q * rotate_cosine;
+    product_is    <= rotate_i * rotate_sine;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_valid   <= 1'b0;
-      angle_valid  <= 1'b0;
-      rotate_valid <= 1'b0;
-      round_valid  <= 1'b0;
+      done_valid    <= 1'b0;
+      angle_valid   <= 1'b0;
+      rotate_valid  <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      done_valid   <= symbol_done;
-      angle_valid  <= done_valid;
-      rotate_valid <= angle_valid;
-      round_valid  <= rotate_valid;
+      done_valid    <= symbol_done;
+      angle_valid   <= done_valid;
+      rotate_valid  <= angle_valid;
+      product_valid <= rotate_valid;
     end
   end
 
   // Rounding; the results fit 13 bits without saturation
-  assign symbol_valid = round_valid;
-  assign symbol_slot  = round_slot;
-  assign symbol_i     = 13'((round_i + 22'sd64) >>> 7);
-  assign symbol_q     = 13'((round_q + 22'sd64) >>> 7);
-  assign symbol_index = round_index;
-  assign symbol_last  = round_last;
+  logic signed [21:0] derotated_i;
+  logic signed [21:0] derotated_q;
+
+  assign derotated_i = product_ic + product_qs + 22'sd64;
+  assign derotated_q = product_qc - product_is + 22'sd64;
+
+  assign symbol_valid = product_valid;
+  assign symbol_slot  = product_slot;
+  assign symbol_i     = 13'(derotated_i >>> 7);
+  assign symbol_q     = 13'(derotated_q >>> 7);
+  assign symbol_index = product_index;
+  assign symbol_last  = product_last;
 
 endmodule

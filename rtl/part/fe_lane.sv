@@ -160,17 +160,14 @@ module fe_lane (
   // Carrier rotation
   // ===========================================================================
 
-  logic signed [15:0] rotated_i;
-  logic signed [15:0] rotated_q;
-
-  assign rotated_i = interp_i * interp_cosine + interp_q * interp_sine;
-  assign rotated_q = interp_q * interp_cosine - interp_i * interp_sine;
-
+  // Products are registered, and summed with the rounding in the next stage
   logic               mix_clk;
   logic [2:0]         mix_slot;
   logic [FLAGS-1:0]   mix_flags;
-  logic signed [15:0] mix_i;
-  logic signed [15:0] mix_q;
+  logic signed [15:0] mix_ic;
+  logic signed [15:0] mix_qs;
+  logic signed [15:0] mix_qc;
+  logic signed [15:0] mix_is;
 
   clock_gate u_mix_gate (
     .clk       (clk),
@@ -182,26 +179,28 @@ module fe_lane (
   always_ff @(posedge mix_clk) begin
     mix_slot  <= interp_slot;
     mix_flags <= interp_flags;
-    mix_i     <= rotated_i;
-    mix_q     <= rotated_q;
+    mix_ic    <= interp_i * interp_cosine;
+    mix_qs    <= interp_q * interp_sine;
+    mix_qc    <= interp_q * interp_cosine;
+    mix_is    <= interp_i * interp_sine;
   end
 
   // ===========================================================================
   // Rounding and saturation
   // ===========================================================================
 
-  logic signed [15:0] rounded_i;
-  logic signed [15:0] rounded_q;
+  logic signed [16:0] rounded_i;
+  logic signed [16:0] rounded_q;
   logic [7:0]         saturated_i;
   logic [7:0]         saturated_q;
 
-  assign rounded_i = (mix_i + 16'sd64) >>> 7;
-  assign rounded_q = (mix_q + 16'sd64) >>> 7;
+  assign rounded_i = (mix_ic + mix_qs + 17'sd64) >>> 7;
+  assign rounded_q = (mix_qc - mix_is + 17'sd64) >>> 7;
 
   always_comb begin
-    if (rounded_i > 16'sd127) begin
+    if (rounded_i > 17'sd127) begin
       saturated_i = 8'h7f;
-    end else if (rounded_i < -16'sd128) begin
+    end else if (rounded_i < -17'sd128) begin
       saturated_i = 8'h80;
     end else begin
       saturated_i = rounded_i[7:0];
@@ -209,9 +208,9 @@ module fe_lane (
   end
 
   always_comb begin
-    if (rounded_q > 16'sd127) begin
+    if (rounded_q > 17'sd127) begin
       saturated_q = 8'h7f;
-    end else if (rounded_q < -16'sd128) begin
+    end else if (rounded_q < -17'sd128) begin
       saturated_q = 8'h80;
     end else begin
       saturated_q = rounded_q[7:0];

@@ -114,6 +114,8 @@ module slot_ctx
   logic [1:0][2:0] turn_slot;
   logic [1:0]      load_here;
 
+  logic [1:0][LANE_SLOTS-1:0] turn_select;
+
   assign lane_turn   = 2'(turn % 3'(LANE_SLOTS));
   assign load_issued = |load_here;
 
@@ -126,6 +128,7 @@ module slot_ctx
     logic       apply_q;
     logic       final_q;
     logic [2:0] slot_q;
+    logic [LANE_SLOTS-1:0] select_q;
 
     assign next_slot       = {lane_turn, 1'(lane)};
     assign lead_top        = 2'((latest_beat - need_beat[next_slot]) >> 14);
@@ -134,12 +137,17 @@ module slot_ctx
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid_q <= 1'b0;
-        load_q  <= 1'b0;
-        apply_q <= 1'b0;
-        final_q <= 1'b0;
-        slot_q  <= 3'd0;
+        valid_q  <= 1'b0;
+        load_q   <= 1'b0;
+        apply_q  <= 1'b0;
+        final_q  <= 1'b0;
+        slot_q   <= 3'd0;
+        select_q <= '0;
       end else begin
+        for (int entry = 0; entry < LANE_SLOTS; entry++) begin
+          select_q[entry] <= lane_turn == 2'(entry);
+        end
+
         valid_q <= slot_busy && lead_top == 2'b00;
         load_q  <= load_here[lane];
         apply_q <= pend_valid[next_slot] && chip[next_slot][6:0] == 7'd47;
@@ -148,11 +156,12 @@ module slot_ctx
       end
     end
 
-    assign turn_valid[lane] = valid_q;
-    assign turn_load[lane]  = load_q;
-    assign turn_apply[lane] = valid_q && apply_q;
-    assign turn_final[lane] = final_q;
-    assign turn_slot[lane]  = slot_q;
+    assign turn_valid[lane]  = valid_q;
+    assign turn_load[lane]   = load_q;
+    assign turn_apply[lane]  = valid_q && apply_q;
+    assign turn_final[lane]  = final_q;
+    assign turn_slot[lane]   = slot_q;
+    assign turn_select[lane] = select_q;
   end
 
   // ===========================================================================
@@ -188,19 +197,46 @@ module slot_ctx
     logic [27:0] drift_shifted;
     logic        request_clk;
 
-    assign slot      = turn_slot[lane];
-    assign cur_phase = carrier_phase[slot];
-    assign cur_freq  = carrier_freq[slot];
-    assign cur_rate  = carrier_rate[slot];
-    assign cur_need  = need_beat[slot];
-    assign cur_chip  = chip[slot];
-    assign cur_code  = slot_code[slot];
+    logic [27:0] cur_timing;
+    logic [15:0] cur_pend_phase;
+    logic [25:0] cur_pend_freq;
+    logic [23:0] cur_pend_rate;
+
+    assign slot = turn_slot[lane];
+
+    // One-hot slot select, registered in the cycle before
+    always_comb begin
+      cur_phase      = '0;
+      cur_freq       = '0;
+      cur_rate       = '0;
+      cur_need       = '0;
+      cur_chip       = '0;
+      cur_code       = '0;
+      cur_timing     = '0;
+      cur_pend_phase = '0;
+      cur_pend_freq  = '0;
+      cur_pend_rate  = '0;
+      for (int entry = 0; entry < LANE_SLOTS; entry++) begin
+        cur_phase      = cur_phase | ({32{turn_select[lane][entry]}} & carrier_phase[2 * entry + lane]);
+        cur_freq       = cur_freq | ({48{turn_select[lane][entry]}} & carrier_freq[2 * entry + lane]);
+        cur_rate       = cur_rate | ({32{turn_select[lane][entry]}} & carrier_rate[2 * entry + lane]);
+        cur_need       = cur_need | ({16{turn_select[lane][entry]}} & need_beat[2 * entry + lane]);
+        cur_chip       = cur_chip | ({15{turn_select[lane][entry]}} & chip[2 * entry + lane]);
+        cur_code       = cur_code | ({16{turn_select[lane][entry]}} & slot_code[2 * entry + lane]);
+        cur_timing     = cur_timing | ({28{turn_select[lane][entry]}} & timing[2 * entry + lane]);
+        cur_pend_phase = cur_pend_phase
+                         | ({16{turn_select[lane][entry]}} & pend_phase[2 * entry + lane]);
+        cur_pend_freq  = cur_pend_freq
+                         | ({26{turn_select[lane][entry]}} & pend_freq[2 * entry + lane]);
+        cur_pend_rate  = cur_pend_rate
+                         | ({24{turn_select[lane][entry]}} & pend_rate[2 * entry + lane]);
+      end
+    end
 
     // Pending update
-    assign phase_step = turn_apply[lane] ? {pend_phase[slot], 16'h0000} : 32'h0;
-    assign freq_step  = turn_apply[lane] ? {{14{pend_freq[slot][25]}}, pend_freq[slot], 8'h00}
-                                         : 48'h0;
-    assign rate_step  = turn_apply[lane] ? {{8{pend_rate[slot][23]}}, pend_rate[slot]} : 32'h0;
+    assign phase_step = turn_apply[lane] ? {cur_pend_phase, 16'h0000} : 32'h0;
+    assign freq_step  = turn_apply[lane] ? {{14{cur_pend_freq[25]}}, cur_pend_freq, 8'h00} : 48'h0;
+    assign rate_step  = turn_apply[lane] ? {{8{cur_pend_rate[23]}}, cur_pend_rate} : 32'h0;
 
     // Next chip
     assign next_phase = cur_phase + cur_freq[47:16] + phase_step;
@@ -218,7 +254,7 @@ module slot_ctx
     assign drift_shifted = 28'(signed'(cur_freq[47:16]) >>> drift_shift);
 
     // Sample position 2(S + n) + ip, modulo the window
-    assign position = {cur_need[4:0], 1'b0} + timing[slot][25:20] - 6'd2;
+    assign position = {cur_need[4:0], 1'b0} + cur_timing[25:20] - 6'd2;
 
     clock_gate u_request_gate (
       .clk       (clk),
@@ -245,7 +281,7 @@ module slot_ctx
     always_ff @(posedge request_clk) begin
       beat_q        <= position[5:1];
       odd_q         <= position[0];
-      frac_q        <= timing[slot][19:16];
+      frac_q        <= cur_timing[19:16];
       angle_q       <= cur_phase[31:24];
       second_q      <= cur_chip[0];
       pilot_q       <= cur_chip[6:4] == 3'd0;
