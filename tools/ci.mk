@@ -1,0 +1,106 @@
+# =============================================================================
+# ci.mk : continuous-integration checks of both levels
+# =============================================================================
+
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
+
+ci: ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
+	@echo "CI PASS"
+
+# -----------------------------------------------------------------------------
+# Reference model and vectors
+# -----------------------------------------------------------------------------
+
+ci-model:
+	python3 tests/gen_cases.py --check
+
+# -----------------------------------------------------------------------------
+# Bench and mutants
+# -----------------------------------------------------------------------------
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci-function:
+	$(SIGNOFF) run signoff/dsb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top -j $(THREADS)
+	$(SIGNOFF) run signoff/dsb_part.toml --only lock,design,bench --out $(CI_DIR)/signoff_part -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Partition through global placement
+# -----------------------------------------------------------------------------
+
+ci-part: place-part check-part
+
+# Every mode's constraints on the placed partition. A constraint that matches
+# nothing is only a warning to the timer, so its messages fail the run here.
+CI_MODES         := func capture shift
+CI_UNMATCHED     := STA-0366|STA-0367|STA-0368|STA-0473
+CI_PLACED_LOGS   := $(foreach mode,$(CI_MODES),$(CI_DIR)/placed_$(mode).log)
+
+ci-placed: $(CI_PLACED_LOGS)
+
+$(CI_DIR)/placed_%.log: $(PART_DIR)/4_place.def constraints/dsb_part.%.sdc scripts/check_placed.tcl
+	@mkdir -p $(CI_DIR)
+	CHECK_DB=$(PART_DIR)/4_place.odb CHECK_DIR=$(CI_DIR) CHECK_SDC=constraints/dsb_part.$*.sdc \
+	  $(LAYPNR) -threads $(THREADS) -exit -log $@.tmp scripts/check_placed.tcl > /dev/null \
+	  || { grep -E "^(FAIL|Error)" $@.tmp; exit 1; }
+	@if grep -E "$(CI_UNMATCHED)" $@.tmp; then echo "FAIL  constraints that match nothing"; exit 1; fi
+	@grep -E "CHECK (PASS|FAIL)" $@.tmp
+	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed partition with the RTL
+# -----------------------------------------------------------------------------
+
+# The placed netlist carries the scan chains that the RTL lacks, so the scan
+# enable is held low and the scan outputs are taken off both designs.
+CI_EQ_DIR = $(realpath $(BUILD))/ci/eqcheck
+
+ci-eqcheck: $(CI_DIR)/eqcheck.done
+
+$(CI_DIR)/eqcheck.done: $(PART_DIR)/4_place.def $(SYNTH_PART)/dsb_part.v
+	rm -rf $(CI_EQ_DIR) $@
+	mkdir -p $(CI_EQ_DIR)/inputs
+	CHECK_DB=$(PART_DIR)/4_place.odb CHECK_NETLIST=$(CI_EQ_DIR)/inputs/placed_scan.v \
+	  $(LAYPNR) -threads $(THREADS) -exit -log $(CI_EQ_DIR)/write.log scripts/write_netlist.tcl > /dev/null
+	python3 scripts/strip_scan_outputs.py $(CI_EQ_DIR)/inputs/placed_scan.v $(CI_EQ_DIR)/inputs/placed.v
+	$(GATESYN) ref --top dsb_part $(addprefix --lib ,$(PART_LIBS)) --remove-port scan_out \
+	  --findings $(CI_EQ_DIR)/inputs/findings.txt -o $(CI_EQ_DIR)/inputs/reference.v \
+	  $(COMMON_RTL) $(PART_RTL) > $(CI_EQ_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_PART)/stages $(CI_EQ_DIR)/inputs/
+	cp $(PART_LIBS) $(CI_EQ_DIR)/inputs/
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'dsb_part'"; \
+	  echo "verilog_design2_top: 'dsb_part'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(PART_LIBS),'inputs/$(notdir $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	} > $(CI_EQ_DIR)/job.yaml
+	cd $(CI_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 $(CI_EQ_DIR)/eqcheck.log; exit 1; }
+	tail -3 $(CI_EQ_DIR)/eqcheck.log
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Early sign-off of every level
+# -----------------------------------------------------------------------------
+
+ci-early: $(PART_DIR)/4_place.def $(SYNTH_TOP)/dsb_top.v
+	$(SIGNOFF) run signoff/dsb_part.toml --early $(PART_DIR)/4_place.def --out $(CI_DIR)/early_part -j $(THREADS)
+	$(SIGNOFF) run signoff/dsb_top.toml --early $(SYNTH_TOP)/dsb_top.v --out $(CI_DIR)/early_top -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# The project's own measurements
+# -----------------------------------------------------------------------------
+
+ci-checks: checks
