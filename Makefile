@@ -7,16 +7,23 @@
 include tools/flow.mk
 -include tools/top.mk
 -include tools/sim.mk
+-include tools/checks.mk
+-include tools/ci.mk
 
 # -----------------------------------------------------------------------------
 # Partition
 # -----------------------------------------------------------------------------
 
-.PHONY: synth-part floorplan-part place-part views-part early-part check-part eqcheck-part
+.PHONY: synth-part floorplan-part place-part cts-part grt-part route-part gds-part views-part \
+        early-part check-part eqcheck-part
 
 synth-part:     $(SYNTH_PART)/dsb_part.v
 floorplan-part: $(PART_DIR)/3_grid.odb
 place-part:     $(PART_DIR)/4_place.def
+cts-part:       $(PART_DIR)/5_cts.odb
+grt-part:       $(PART_DIR)/6_grt.odb
+route-part:     $(PART_DIR)/final.def
+gds-part:       $(PART_DIR)/final.gds
 views-part:     $(PART_VIEW_FILES)
 early-part:     $(PART_DIR)/early.done
 check-part:     $(PART_DIR)/floorplan_check.txt

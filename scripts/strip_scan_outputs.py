@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+# =============================================================================
+# strip_scan_outputs.py : turns a netlist's scan outputs into plain wires
+# =============================================================================
+
+import re
+import sys
+
+
+def main(source, target):
+    text = open(source).read()
+
+    header = re.search(r"module\s+dsb_part\s*\((.*?)\);", text, re.S)
+    if header is None:
+        sys.exit("FAIL  no dsb_part module header in " + source)
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if "scan_out" not in ports:
+        sys.exit("FAIL  dsb_part has no scan_out port in " + source)
+    kept = ", ".join(port for port in ports if port != "scan_out")
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    text, count = re.subn(r"\boutput\s+(\[\d+:\d+\])\s+scan_out\s*;", r"wire \1 scan_out;", text)
+    if count != 1:
+        sys.exit(f"FAIL  expected one scan_out declaration, found {count}")
+
+    open(target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])

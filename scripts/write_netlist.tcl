@@ -1,0 +1,6 @@
+# =============================================================================
+# write_netlist.tcl : gate netlist of a saved layout stage
+# =============================================================================
+
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
