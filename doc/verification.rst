@@ -77,6 +77,7 @@ Case                 Content
 ``drain_reload``     a pass that ends right after the final pilots, a slot reloaded after its drain
 ``reset_func``       reset in mid-traffic, beats at every edge around the release
 ``reset_test_mode``  the same in ``test_mode``
+``gain_corners``     gain rows with random low bits, rows rewritten back to back during a pilot burst, phase products and residual steps on rounding edges, over-long packets
 ===================  ==========================================================
 
 4 Figures

@@ -201,6 +201,7 @@ class Packet:
     def __init__(self, epoch, line, words):
         self.epoch = epoch
         self.line = line
+        self.words = list(words)
         self.slot = field(words[0], 0, 5)
         self.periods = field(words[0], 8, 8)
         self.start = field(words[0], 16, 16)
@@ -214,6 +215,7 @@ class Packet:
         self.cut = False
         self.alone = False
         self.residuals = []
+        self.residual_sets = {}
         self.states = []
         self.offsets = []
         self.symbols = []
@@ -224,12 +226,13 @@ class Packet:
 
 class Symbol:
 
-    def __init__(self, packet, index, value_i, value_q, line):
+    def __init__(self, packet, index, value_i, value_q, line, despread):
         self.slot = packet.slot
         self.index = index
         self.value_i = value_i
         self.value_q = value_q
         self.line = line
+        self.despread = despread
         self.last = int(index == 7 * packet.periods - 1)
         self.optional = 0
         self.uncontended = 0
@@ -349,11 +352,12 @@ class WestPort:
 
 class SlotModel:
 
-    def __init__(self, epoch, packet, samples_i, samples_q):
+    def __init__(self, epoch, packet, samples_i, samples_q, rows=None):
         self.epoch = epoch
         self.packet = packet
         self.samples_i = samples_i
         self.samples_q = samples_q
+        self.rows = rows or {}
 
     def drift_shift(self, line):
         value = DRIFT_SHIFT_RESET
@@ -363,6 +367,8 @@ class SlotModel:
         return value
 
     def gain(self, row, pilot_line):
+        if row in self.rows:
+            return self.rows[row]
         writes = self.epoch.gain_writes.get(row, [])
         before = [value for write_line, value in writes if write_line <= pilot_line]
         if not before:
@@ -397,7 +403,7 @@ class SlotModel:
         offset = packet.timing
         pending = None
         previous = None
-        residual_sets = {}
+        residual_sets = packet.residual_sets
         compensated_i = []
         compensated_q = []
 
@@ -474,7 +480,7 @@ class SlotModel:
                 value_i, value_q = rotate(total_i, total_q, rho >> 8)
                 index = 7 * period + symbol - 1
                 line = packet.chip_line(self.epoch, first + SF - 1)
-                packet.symbols.append(Symbol(packet, index, value_i, value_q, line))
+                packet.symbols.append(Symbol(packet, index, value_i, value_q, line, (total_i, total_q)))
 
 
 # =============================================================================
@@ -496,6 +502,15 @@ class Model:
             epoch = self.epochs[packet.epoch]
             SlotModel(epoch, packet, epoch.samples_i, epoch.samples_q).run()
         self.mark_flags()
+
+    def replay(self, packet, rows):
+        """The packet processed again, with the gain rows that rows names in place of the table's."""
+        epoch = self.epochs[packet.epoch]
+        again = Packet(packet.epoch, packet.line, packet.words)
+        again.first_beat = packet.first_beat
+        again.cut = packet.cut
+        SlotModel(epoch, again, epoch.samples_i, epoch.samples_q, rows).run()
+        return again
 
     def last_chip_line(self, epoch, packet):
         index = packet.first_beat + packet.chips - 1

@@ -15,9 +15,9 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from capture import Transmission, capture, clipped_share, walsh_codes    # noqa: E402
 from dsb_model import (CHIP_INTERVAL, DRIFT_SHIFT_ADDRESS, FREE_SURE_CYCLES,  # noqa: E402
                        GAIN_ADDRESS, GLOBAL_SLOTS, KIND_CONFIG, KIND_DESCRIPTOR,
-                       SLOTS, Model, StimulusError, descriptor_words, gain_fields,
-                       gain_row, read_hex, write_hex)
-from gain_table import gain_rows, row_packet                              # noqa: E402
+                       SF, SLOTS, Model, StimulusError, descriptor_words, gain_fields,
+                       gain_row, read_hex, rotate, wrap, write_hex)
+from gain_table import FIELD_MAX, gain_rows, row_packet                   # noqa: E402
 from stimulus import Stimulus                                             # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -59,6 +59,7 @@ class Case:
         self.codes = walsh_codes(CODE_MASK)
         self.transmissions = {}
         self.sent = {}
+        self.row_lines = {}
         self.epoch = 0
 
     def stream(self, first=FIRST_CHIP_LINE, beats=STREAM_BEATS):
@@ -98,8 +99,14 @@ class Case:
         if drift_shift:
             line = self.stim.send(KIND_CONFIG, [DRIFT_SHIFT_ADDRESS, self.drift_shift], earliest)
         for row, value in enumerate(rows):
-            line = self.stim.send(KIND_CONFIG, row_packet(row, value), line + 1)
+            line = self.write_row(row, value, line + 1)
         return line
+
+    def write_row(self, row, value, earliest):
+        lines = self.stim.reserve(3, earliest)
+        self.stim.write(lines, KIND_CONFIG, row_packet(row, value))
+        self.row_lines[row] = lines
+        return lines[-1]
 
     def reserve_descriptors(self, count, earliest):
         groups = []
@@ -140,6 +147,16 @@ class Case:
         self.lines = self.stim.lines(self.rng)
         self.model = Model(self.lines)
         return self
+
+    def row_value(self, row):
+        low, high = (self.lines[line] & 0xFFFFFFFF for line in self.row_lines[row][1:])
+        return low | (high << 32)
+
+    def set_row(self, row, value):
+        """Replaces the data of the row's last write and runs the model again."""
+        for line, word in zip(self.row_lines[row][1:], row_packet(row, value)[1:]):
+            self.lines[line] = (self.lines[line] & ~0xFFFFFFFF) | word
+        self.model = Model(self.lines)
 
     def symbol_errors(self):
         errors = 0
@@ -467,6 +484,139 @@ def reset_test_mode():
 
 
 # =============================================================================
+# Gain table corners
+# =============================================================================
+
+DITHER_BITS    = 10
+CORNER_PERIODS = 5
+STEP_SLOT      = 3
+ROW_DELAY      = 18
+PAIR_SPACING   = 4
+EDGE_SPAN      = 1 << 15
+PRODUCT_BITS   = 20
+CARRY_BITS     = 9
+
+
+def dithered_rows(rng, scale=1.0):
+    """Gain rows with random low bits in every field."""
+    low = (1 << DITHER_BITS) - 1
+    rows = []
+    for value in gain_rows():
+        fields = [(min(FIELD_MAX, round(gain * scale)) & ~low) | int(rng.integers(0, low + 1))
+                  for gain in gain_fields(value)]
+        rows.append(gain_row(*fields))
+    return rows
+
+
+def step_decides(packet, period):
+    """Whether clearing bit 0 of the period's residual step changes one of its symbols."""
+    base, step, k1, k2 = packet.residual_sets[period]
+    if not step & 1:
+        return False
+    for symbol in packet.symbols[7 * period:7 * period + 7]:
+        j = symbol.index - 7 * period + 1
+        phase = wrap(base + (((step & ~1) * j) >> 3) + {1: k1, 2: k2}.get(j, 0), 16) & 0xFFFF
+        if rotate(*symbol.despread, phase >> 8) != (symbol.value_i, symbol.value_q):
+            return True
+    return False
+
+
+def step_edge_row(case, slot):
+    """Row 0 with an alpha that lets bit 0 of the slot's first residual step decide a symbol."""
+    model = case.model
+    packet = next(packet for packet in model.packets if packet.slot == slot)
+    alpha, beta, gamma = gain_fields(case.row_value(0))
+    residual = packet.residuals[0][0]
+    nominal = (alpha * residual) >> PRODUCT_BITS
+
+    # Alpha within an eighth of its value, nearest first
+    for offset in range(abs(residual) // 8):
+        for dphi in (nominal + offset, nominal - offset - 1):
+            candidate = round(((2 * dphi + 1) << (PRODUCT_BITS - 1)) / residual)
+            row = gain_row(candidate, beta, gamma)
+            if 0 < candidate <= FIELD_MAX and step_decides(model.replay(packet, {0: row}), 0):
+                return row
+    raise StimulusError(f"{case.name}: no alpha of row 0 lets the residual step of slot {slot} decide a symbol")
+
+
+def symbol_values(packet):
+    return [(symbol.value_i, symbol.value_q) for symbol in packet.symbols]
+
+
+def phase_edge_row(case, row):
+    """The row with an alpha that leaves one slot's phase product less than 2^9
+    above a multiple of 2^20, with bit 1 of the high partial product (residual
+    bits 15:8) set, so that dphi depends on a carry that rounding hides."""
+    model = case.model
+    alpha, beta, gamma = gain_fields(case.row_value(row))
+    candidates = np.arange(max(1, alpha - EDGE_SPAN), min(FIELD_MAX, alpha + EDGE_SPAN) + 1, dtype=np.int64)
+    found = []
+    for packet in model.packets:
+        residual = packet.residuals[row][0]
+        edge = ((candidates * residual) & ((1 << PRODUCT_BITS) - 1)) < (1 << CARRY_BITS)
+        carry = ((candidates * (residual >> 8)) >> 1) & 1
+        found.extend((int(candidate), packet) for candidate in candidates[edge & (carry == 1)])
+
+    # The nearest candidate whose slot shows dphi one lower in its symbols
+    for candidate, packet in sorted(found, key=lambda item: (abs(item[0] - alpha), item[1].slot)):
+        residual = packet.residuals[row][0]
+        product = candidate * residual
+        steps = (product % (1 << PRODUCT_BITS)) // abs(residual) + 1
+        lower = candidate - steps if residual > 0 else candidate + steps
+        if (lower * residual) >> PRODUCT_BITS != (product >> PRODUCT_BITS) - 1:
+            continue
+        edge_row = gain_row(candidate, beta, gamma)
+        values = symbol_values(model.replay(packet, {row: edge_row}))
+        if values != symbol_values(model.replay(packet, {row: gain_row(lower, beta, gamma)})):
+            return edge_row
+    raise StimulusError(f"{case.name}: no alpha of row {row} puts a phase product on the rounding edge")
+
+
+def gain_corners():
+    case = Case("gain_corners", 1001)
+    stim = case.stim
+    case.stream()
+    line = case.configure(FIRST_BEAT_LINE, dithered_rows(case.rng))
+
+    # Over-long packets of 13, 11, 7 and 8 words, dropped whole. The first two
+    # hold a whole packet from their ninth word on, which a word count that
+    # wrapped would take.
+    bogus = descriptor_words(0, 1, case.next_index(line) + 120, 0x1234, 0, 0, 0, 0)
+    line = stim.send(KIND_DESCRIPTOR, bogus + [0, 0, 0] + bogus, line + 1)
+    line = stim.send(KIND_CONFIG, row_packet(0, 0) + [0] * 5 + row_packet(0, 0), line + 1)
+    line = stim.send(KIND_CONFIG, row_packet(0, 0) + [0] * 4, line + 1)
+    line = stim.send(KIND_CONFIG, row_packet(0, 0) + [0] * 5, line + 1)
+
+    # Every slot busy, so that the first pilots leave the selection one a cycle
+    groups = case.reserve_descriptors(GLOBAL_SLOTS, line + 1)
+    start = case.next_index(groups[-1][-1]) + LEAD_BEATS
+    signals = [case.transmission(CORNER_PERIODS, start, case.codes[code], 7.0) for code in range(GLOBAL_SLOTS // 2)]
+    # A large first residual in the step slot, so that alpha moves its phase far
+    for lines, slot in zip(groups, range(GLOBAL_SLOTS)):
+        errors = case.errors()
+        if slot == STEP_SLOT:
+            errors["phase_error"] = 0.1
+        case.load(lines, slot, signals[paired(slot)], **errors)
+
+    # Rows 1 to 4 rewritten in two back-to-back pairs during that burst, which
+    # starts 16 cycles after the last pilot chip. The first row of a pair still
+    # waits for its write when the second arrives.
+    new_rows = dithered_rows(case.rng, 0.75)
+    line = case.chip_line(start + SF - 1) + ROW_DELAY
+    for pair in ((1, 2), (3, 4)):
+        for row in pair:
+            line = case.write_row(row, new_rows[row], line + 1)
+        line += PAIR_SPACING
+    case.build(case.last_chip_line(signals) + TAIL_LINES)
+
+    # Rounding edges: row 0 for the residual step of one slot, the rewritten
+    # row 1 for the phase product of another
+    case.set_row(0, step_edge_row(case, STEP_SLOT))
+    case.set_row(1, phase_edge_row(case, 1))
+    return case
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -474,7 +624,7 @@ def generate():
     full = full_load()
     length = len(full.lines)
     cases = [full, single_slot(), staggered(), one_partition(length), idle(length), limits(),
-             descriptors(), drain_reload(), reset_func(), reset_test_mode()]
+             descriptors(), drain_reload(), reset_func(), reset_test_mode(), gain_corners()]
 
     failed = False
     total = 0
