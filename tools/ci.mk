@@ -53,42 +53,37 @@ $(CI_DIR)/placed_%.log: $(PART_DIR)/4_place.def constraints/dsb_part.%.sdc scrip
 # Equivalence of the placed partition with the RTL
 # -----------------------------------------------------------------------------
 
-# The placed netlist carries the scan chains that the RTL lacks, so the scan
-# enable is held low and the scan outputs are taken off both designs.
+# Two proofs in a chain: the synthesized netlist against the RTL (eqcheck-part)
+# and the placed netlist against the synthesized one, register by register.
+# The placed netlist carries the scan chains that the others lack, so the scan
+# enable is held low and the scan outputs become plain wires in both netlists.
 CI_EQ_DIR = $(realpath $(BUILD))/ci/eqcheck
 
-ci-eqcheck: $(CI_DIR)/eqcheck.done
+ci-eqcheck: $(SYNTH_PART)/eqcheck.done $(CI_DIR)/eqcheck.done
 
-$(CI_DIR)/eqcheck.done: $(PART_DIR)/4_place.def $(SYNTH_PART)/dsb_part.v
+$(CI_DIR)/eqcheck.done: $(PART_DIR)/4_place.def $(SYNTH_PART)/dsb_part.v scripts/strip_scan_outputs.py
 	rm -rf $(CI_EQ_DIR) $@
 	mkdir -p $(CI_EQ_DIR)/inputs
 	CHECK_DB=$(PART_DIR)/4_place.odb CHECK_NETLIST=$(CI_EQ_DIR)/inputs/placed_scan.v \
 	  $(LAYPNR) -threads $(THREADS) -exit -log $(CI_EQ_DIR)/write.log scripts/write_netlist.tcl > /dev/null
 	python3 scripts/strip_scan_outputs.py $(CI_EQ_DIR)/inputs/placed_scan.v $(CI_EQ_DIR)/inputs/placed.v
-	$(GATESYN) ref --top dsb_part $(addprefix --lib ,$(PART_LIBS)) --remove-port scan_out \
-	  --findings $(CI_EQ_DIR)/inputs/findings.txt -o $(CI_EQ_DIR)/inputs/reference.v \
-	  $(COMMON_RTL) $(PART_RTL) > $(CI_EQ_DIR)/reference.log 2>&1
-	cp -r $(SYNTH_PART)/stages $(CI_EQ_DIR)/inputs/
+	python3 scripts/strip_scan_outputs.py $(SYNTH_PART)/dsb_part.v $(CI_EQ_DIR)/inputs/synth.v
 	cp $(PART_LIBS) $(CI_EQ_DIR)/inputs/
-	{ echo "input_paths:"; \
-	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	  echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
+	{ echo "input_paths: ['inputs/synth.v', 'inputs/placed.v']"; \
 	  echo "verilog_design1_top: 'dsb_part'"; \
 	  echo "verilog_design2_top: 'dsb_part'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(PART_LIBS),'inputs/$(notdir $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
+	  echo "registers: paired"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['inputs/stages']"; \
+	  echo "control_rule: off"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1200"; \
+	  echo "budget_wall_s: 900"; \
 	  echo "report_json: report.json"; \
 	} > $(CI_EQ_DIR)/job.yaml
 	cd $(CI_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 $(CI_EQ_DIR)/eqcheck.log; exit 1; }
-	tail -3 $(CI_EQ_DIR)/eqcheck.log
+	grep Verdict $(CI_EQ_DIR)/eqcheck.log
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ GATESYN ?= gatesyn
 LAYPNR  ?= laypnr
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 
 # Eight threads on cores of their own, so that a top-level run beside it
 # keeps its pace.
@@ -129,13 +130,43 @@ $(PART_DIR)/3_grid.odb: $(PART_DIR)/stamps/grid.sha $(PART_DIR)/2_scan.odb
 $(PART_DIR)/4_place.def: $(PART_DIR)/stamps/place.sha $(PART_DIR)/3_grid.odb
 	$(call PART_STAGE,place)
 
+$(eval $(call content_stamp,$(PART_DIR)/stamps/cts.sha,\
+  $(PART_DIR)/stamps/place.sha flow/part/cts.tcl,))
+$(eval $(call content_stamp,$(PART_DIR)/stamps/grt.sha,\
+  $(PART_DIR)/stamps/cts.sha flow/part/grt.tcl,))
+$(eval $(call content_stamp,$(PART_DIR)/stamps/route.sha,\
+  $(PART_DIR)/stamps/grt.sha flow/part/route.tcl,))
+$(eval $(call content_stamp,$(PART_DIR)/stamps/gds.sha,\
+  $(PART_DIR)/stamps/route.sha flow/part/gds.py,$(KLAYOUT)))
+
+$(PART_DIR)/5_cts.odb: $(PART_DIR)/stamps/cts.sha $(PART_DIR)/4_place.def
+	$(call PART_STAGE,cts)
+
+$(PART_DIR)/6_grt.odb: $(PART_DIR)/stamps/grt.sha $(PART_DIR)/5_cts.odb
+	$(call PART_STAGE,grt)
+
+$(PART_DIR)/final.def: $(PART_DIR)/stamps/route.sha $(PART_DIR)/6_grt.odb
+	$(call PART_STAGE,route)
+
+# The cells' and memories' layouts merged under the routed DEF
+PART_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+PART_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+$(PART_DIR)/final.gds: $(PART_DIR)/stamps/gds.sha $(PART_DIR)/final.def
+	taskset -c $(PART_CORES) $(KLAYOUT) -zz -r flow/part/gds.py \
+	  -rd def_path=$(PART_DIR)/final.def -rd lefs="$(PART_LEF_FILES)" -rd cells="$(PART_GDS_FILES)" \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd output=$@ \
+	  > $(PART_DIR)/logs/gds.log 2>&1 || { tail -30 $(PART_DIR)/logs/gds.log; exit 1; }
+
 # The abstract and one timing view a corner, each in a session of its own
 PART_VIEW_FILES := $(foreach corner,slow typ fast,$(PART_DIR)/views/dsb_part_$(corner).lib)
 
 $(eval $(call content_stamp,$(PART_DIR)/stamps/views.sha,\
-  $(PART_DIR)/stamps/place.sha flow/part/views.tcl,))
+  $(PART_DIR)/stamps/route.sha flow/part/views.tcl,))
 
-$(PART_DIR)/views/dsb_part_%.lib: $(PART_DIR)/stamps/views.sha $(PART_DIR)/4_place.def
+$(PART_DIR)/views/dsb_part_%.lib: $(PART_DIR)/stamps/views.sha $(PART_DIR)/final.def
 	CORNER=$* taskset -c $(PART_CORES) $(LAYPNR) -threads $(THREADS) -exit -log $(PART_DIR)/logs/views_$*.log \
 	  flow/part/views.tcl > /dev/null || { tail -30 $(PART_DIR)/logs/views_$*.log; exit 1; }
 
@@ -164,6 +195,9 @@ $(PART_DIR)/floorplan_check.txt: $(PART_DIR)/stamps/check.sha $(PART_DIR)/4_plac
 # Equivalence
 # -----------------------------------------------------------------------------
 
+# The reference holds an x only where a six-entry slot array is read with a
+# three-bit index at 6 or 7, which the slot counters never reach (the findings
+# list u_snap.cur_word, cur_periods and cur_code), so an x may take any value.
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the build folder's real place with its inputs one level below.
 PART_EQ_DIR = $(realpath $(BUILD))/synth/dsb_part/eqcheck
@@ -185,7 +219,7 @@ $(SYNTH_PART)/eqcheck.done: $(SYNTH_PART)/inputs.sha $(SYNTH_PART)/dsb_part.v
 	  echo "verilog_design2_top: 'dsb_part'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(PART_LIBS),'inputs/$(notdir $(lib))'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['inputs/stages']"; \

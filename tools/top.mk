@@ -5,64 +5,114 @@
 # Included by the main Makefile after flow.mk, whose tools, kit paths,
 # content stamps and synthesis targets it uses.
 
-TOP_DIR     := $(BUILD)/dsb_top
-TOP_NETLIST ?= $(SYNTH_TOP)/dsb_top.v
-PART_VIEWS  ?= $(PART_DIR)/views
-PART_LEF    ?= $(PART_VIEWS)/dsb_part.lef
-PART_LIB    ?= $(PART_VIEWS)/dsb_part_slow.lib
+# The netlist and the partition's views are named by their full path, so
+# that make takes them as they stand and never rebuilds the partition from
+# here: synth-top and the partition's own targets make them.
+TOP_DIR      := $(BUILD)/dsb_top
+TOP_NETLIST  ?= $(CURDIR)/$(SYNTH_TOP)/dsb_top.v
+PART_VIEWS   ?= $(CURDIR)/$(PART_DIR)/views
+PART_GDS     ?= $(CURDIR)/$(PART_DIR)/final.gds
+PART_LEF     ?= $(PART_VIEWS)/dsb_part.lef
+PART_LIBS    ?= $(foreach corner,slow typ fast,$(PART_VIEWS)/dsb_part_$(corner).lib)
 
-# Four threads on cores of their own, so that a partition run beside it
+# Six threads on cores of their own, so that a partition run beside it
 # keeps its pace.
-TOP_THREADS ?= 4
-TOP_CORES   ?= 8-11
+TOP_THREADS ?= 6
+TOP_CORES   ?= 8-13
 
 export TOP_DIR
 export TOP_NETLIST
+export PART_VIEWS
 export PART_LEF
-export PART_LIB
+export PART_GDS
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan-top place-top early-top picture-top
+.PHONY: floorplan-top place-top cts-top groute-top route-top final-top early-top slack-top picture-top
 
-floorplan-top: $(TOP_DIR)/2_grid.odb
-place-top:     $(TOP_DIR)/3_place.def
+floorplan-top: $(TOP_DIR)/3_grid.odb
+place-top:     $(TOP_DIR)/4_place.def
+cts-top:       $(TOP_DIR)/5_cts.odb
+groute-top:    $(TOP_DIR)/6_groute.odb
+route-top:     $(TOP_DIR)/7_route.def
+final-top:     $(TOP_DIR)/final.gds
 early-top:     $(TOP_DIR)/early.done
-picture-top:   $(TOP_DIR)/dsb_top.png
+slack-top:     $(TOP_DIR)/slack.done
+picture-top:   doc/layout.png
 
 TOP_STAGE = THREADS=$(TOP_THREADS) taskset -c $(TOP_CORES) \
   $(LAYPNR) -threads $(TOP_THREADS) -exit -log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl \
   > /dev/null || { tail -30 $(TOP_DIR)/logs/$(1).log; exit 1; }
 
+TOP_COMMON := $(FLOW_COMMON) flow/top/libraries.tcl flow/top/routing.tcl $(TOP_SDC_FILES)
+
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sha,\
-  $(TOP_NETLIST) $(PART_LEF) $(PART_LIB) flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_SDC_FILES),$(LAYPNR)))
+  $(TOP_NETLIST) $(PART_LEF) $(PART_LIBS) flow/top/floorplan.tcl $(TOP_COMMON),$(LAYPNR)))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/scan.sha,\
+  $(TOP_DIR)/stamps/floorplan.sha flow/top/scan.tcl,))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/grid.sha,\
-  $(TOP_DIR)/stamps/floorplan.sha flow/top/grid.tcl,))
+  $(TOP_DIR)/stamps/scan.sha flow/top/grid.tcl,))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/place.sha,\
   $(TOP_DIR)/stamps/grid.sha flow/top/place.tcl,))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/cts.sha,\
+  $(TOP_DIR)/stamps/place.sha flow/top/cts.tcl,))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.sha,\
+  $(TOP_DIR)/stamps/cts.sha flow/top/groute.tcl,))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/route.sha,\
+  $(TOP_DIR)/stamps/groute.sha flow/top/route.tcl,))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/final.sha,\
+  $(TOP_DIR)/stamps/route.sha flow/top/final.tcl $(wildcard $(PART_GDS)),))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
 	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	$(call TOP_STAGE,floorplan)
 
-$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/stamps/grid.sha $(TOP_DIR)/1_floorplan.odb
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/stamps/scan.sha $(TOP_DIR)/1_floorplan.odb
+	$(call TOP_STAGE,scan)
+
+$(TOP_DIR)/3_grid.odb: $(TOP_DIR)/stamps/grid.sha $(TOP_DIR)/2_scan.odb
 	$(call TOP_STAGE,grid)
 
-$(TOP_DIR)/3_place.def: $(TOP_DIR)/stamps/place.sha $(TOP_DIR)/2_grid.odb
+$(TOP_DIR)/4_place.def: $(TOP_DIR)/stamps/place.sha $(TOP_DIR)/3_grid.odb
 	$(call TOP_STAGE,place)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts.sha $(TOP_DIR)/4_place.def
+	$(call TOP_STAGE,cts)
+
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/stamps/groute.sha $(TOP_DIR)/5_cts.odb
+	$(call TOP_STAGE,groute)
+
+$(TOP_DIR)/7_route.def: $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/6_groute.odb
+	$(call TOP_STAGE,route)
+
+# The partition's GDS joins the merge once it is written.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/final.sha $(TOP_DIR)/7_route.def
+	$(call TOP_STAGE,final)
 
 # -----------------------------------------------------------------------------
 # Checks and picture
 # -----------------------------------------------------------------------------
 
-$(TOP_DIR)/early.done: $(TOP_DIR)/3_place.def $(TOP_SDC_FILES) signoff/dsb_top.toml
-	$(SIGNOFF) run signoff/dsb_top.toml --early $(TOP_DIR)/3_place.def
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/early.sha,\
+  $(TOP_DIR)/stamps/place.sha signoff/dsb_top.toml signoff/dsb_top.limits.toml,$(SIGNOFF)))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/slack.sha,\
+  $(TOP_DIR)/stamps/final.sha signoff/dsb_top.toml signoff/dsb_top.limits.toml,$(SIGNOFF)))
+
+$(TOP_DIR)/early.done: $(TOP_DIR)/stamps/early.sha $(TOP_DIR)/4_place.def
+	$(SIGNOFF) run signoff/dsb_top.toml --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/dsb_top_early
 	touch $@
 
-# openroad draws the picture, since laypnr draws none; it reads the DEF.
-$(TOP_DIR)/dsb_top.png: $(TOP_DIR)/3_place.def flow/top/picture.tcl
-	LAYOUT_DEF=$(TOP_DIR)/3_place.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(TOP_DIR)/slack.done: $(TOP_DIR)/stamps/slack.sha $(TOP_DIR)/final.gds
+	$(SIGNOFF) run signoff/dsb_top.toml --only slack,electrical --out $(BUILD)/signoff/dsb_top_slack
+	touch $@
+
+# openroad draws the picture, since laypnr draws none; it reads the last
+# DEF written.
+TOP_PICTURE_DEF = $(lastword $(wildcard $(TOP_DIR)/4_place.def $(TOP_DIR)/7_route.def))
+
+doc/layout.png: flow/top/picture.tcl $(TOP_PICTURE_DEF)
+	LAYOUT_DEF=$(TOP_PICTURE_DEF) LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
