@@ -58,4 +58,5 @@ load_ff   = 10
 
 [files]
 synth = "build/synth/dsb_part/dsb_part.v"
-def   = "build/dsb_part/4_place.def"
+def   = "build/dsb_part/final.def"
+gds   = "build/dsb_part/final.gds"

@@ -5,12 +5,32 @@
 include = "signoff/dsb_top.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/synth/dsb_top/dsb_top.v"
+def   = "build/dsb_top/7_route.def"
+gds   = "build/dsb_top/final.gds"
+
+# Modes, each set by case analysis on the test ports
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsb_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dsb_top.capture.sdc"]
+
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The kit's views: the platform's copy limits A_DOUT to 6.4e-14 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Hardened partition
 [[macro]]
@@ -22,6 +42,9 @@ lib  = { slow = "build/dsb_part/views/dsb_part_slow.lib", typical = "build/dsb_p
 # Power workload
 [power]
 workload = "case=full_load"
+# The core ring's taps, three a net on each of the north and south sides
+sources.VDD = [["TopMetal2", 20.400, 2056.080], ["TopMetal2", 1736.680, 2056.080], ["TopMetal2", 3437.040, 2056.080], ["TopMetal2", 20.400, 22.920], ["TopMetal2", 1736.680, 22.920], ["TopMetal2", 3437.040, 22.920]]
+sources.VSS = [["TopMetal2", 35.400, 2041.080], ["TopMetal2", 1716.760, 2041.080], ["TopMetal2", 3422.040, 2041.080], ["TopMetal2", 35.400, 37.920], ["TopMetal2", 1716.760, 37.920], ["TopMetal2", 3422.040, 37.920]]
 
 # Scan
 [[inserted]]
@@ -29,3 +52,62 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chained during layout"
+
+# Lockup latches where each chain leaves a partition for the top's segment
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain passes from a partition to the top's flip-flops through a lockup latch open while the clock is low"
+
+# Scan ports: the tester's strobes in shift, ordinary ports in the other modes
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "capture"]
+input_ns = [0.0, 3.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "capture"]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# West and east ports keep their budgets in shift
+[[timing.port]]
+name     = "s_axis_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.3]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clock and reset, driven as every input
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"

@@ -1,5 +1,5 @@
 # =============================================================================
-# libraries.tcl : timing views of the cells and memories at one corner
+# libraries.tcl : timing views of the cells and memories by corner
 # =============================================================================
 
 # Cell and memory views of each corner, slow unless CORNER names another
@@ -9,10 +9,25 @@ set corner_views {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-lassign [dict get $corner_views $corner] cell_view memory_view
+
+# A repair stage sets timing_corners to {slow fast} before it sources this
+# file, so that setup and hold are repaired together.
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
+}
+set corner_option {}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
 
 # Cells from the platform, whose views sign-off reads too. Memories from the
 # platform where it has them, else from the kit.
-read_liberty $::env(PLATFORM_DIR)/lib/$cell_view.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$memory_view.lib
-read_liberty $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memory_view.lib
+foreach timing_corner $timing_corners {
+  lassign [dict get $corner_views $timing_corner] cell_view memory_view
+  if {[llength $timing_corners] > 1} {
+    set corner_option [list -corner $timing_corner]
+  }
+  read_liberty {*}$corner_option $::env(PLATFORM_DIR)/lib/$cell_view.lib
+  read_liberty {*}$corner_option $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$memory_view.lib
+  read_liberty {*}$corner_option $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memory_view.lib
+}

@@ -2,16 +2,21 @@
 # views.tcl : partition abstract and timing view at one corner
 # =============================================================================
 
-read_db $::env(PART_DIR)/4_place.odb
+read_db $::env(PART_DIR)/final.odb
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
 
 # Without port drivers, whose delay would enter every arc of the view. One
 # corner a session, since with several the fast view would take the slow
-# clock-to-output.
+# clock-to-output. The scan enable is left free, so that the view holds the
+# scan ports' arcs of shift as well as the functional ones.
 set abstract_views 1
+set ::clock_tree_built 1
 read_sdc constraints/dsb_part.func.sdc
-estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+
+# The extraction rules that sign-off reads, at nominal capacitance
+extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set views $::env(PART_DIR)/views
 file mkdir $views

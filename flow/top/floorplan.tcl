@@ -7,8 +7,7 @@ read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_lef $::env(PART_LEF)
 
-source flow/common/libraries.tcl
-read_liberty $::env(PART_LIB)
+source flow/top/libraries.tcl
 source flow/common/settings.tcl
 
 read_verilog $::env(TOP_NETLIST)
@@ -53,10 +52,8 @@ set row_h             [$site getHeight]
 
 set ring_margin       [dbu 50.0]
 set channel_width     [dbu 40.0]
-set spine_height      [dbu 250.0]
+set spine_height      [dbu 310.0]
 set band_height       [dbu 60.0]
-set ram_gap           [dbu 60.0]
-set ram_space         [dbu 10.0]
 set ram_halo          [dbu 10.0]
 
 # The east column is mirrored, so its east edge goes on the site grid, and
@@ -130,37 +127,52 @@ if {$channel_x1 - $channel_x0 > $channel_width} {
 # Least-squares macros
 # -----------------------------------------------------------------------------
 
-# Three macros and a central gap need 2 x 784 + 60 um on one side of the
-# centre line, which the spine lacks. The gain table and one sums table lie
-# west from the spine's end, and the gap follows them, next to the north
-# partitions' pin corners.
+# No macro stands between the partitions' pin corners, which span the middle
+# of the spine, since over a macro only TopMetal1 runs north and south: with
+# the three macros in one row about the centre line, the nets between the
+# two bands overflowed global routing over the whole row. The gain table
+# lies across the middle of the spine's west end, pins south. The two sums
+# tables stand one above the other at its east end, beyond the east
+# partitions' pins, each a halo from a partition's edge and their pins
+# facing the band between them, where their logic sits.
 set ram_y             [expr {$spine_y0 + [snap_down [expr {($spine_y1 - $spine_y0 - $ram_h) / 2}] $row_h]}]
-set ram_x             $core_x0
-foreach {role space} [list gain 0 sums0 $ram_space sums1 $ram_gap] {
+set ram_east_x         [expr {$core_x1 - $ram_halo - $ram_w}]
+set ram_plan [list \
+  gain  [expr {$core_x0 + $ram_halo}] $ram_y                                R0 \
+  sums0 $ram_east_x                  [expr {$spine_y0 + $ram_halo}]          MX \
+  sums1 $ram_east_x                  [expr {$spine_y1 - $ram_halo - $ram_h}] R0]
+foreach {role x y orientation} $ram_plan {
   set cell [get_cells -filter "ref_name == $ram" *${role}*]
   if {[llength $cell] != 1} {
     error "[llength $cell] macros match the role $role"
   }
   set inst [$block findInst [get_full_name $cell]]
-  place_macro -macro_name [get_full_name $cell] -location [list [microns [expr {$ram_x + $space}]] [microns $ram_y]] \
-    -orientation R0
+  place_macro -macro_name [get_full_name $cell] -location [list [microns $x] [microns $y]] -orientation $orientation
   $inst setPlacementStatus FIRM
   set ram_box($role)  [$inst getBBox]
-  set ram_x           [$ram_box($role) xMax]
 }
 
-set gap_x0            [$ram_box(sums0) xMax]
-set gap_x1            [$ram_box(sums1) xMin]
-set band_south        [expr {$ram_y - $spine_y0}]
-set band_north        [expr {$spine_y1 - $ram_y - $ram_h}]
-if {$band_south < $band_height || $band_north < $band_height} {
-  error "logic bands of [microns $band_south] and [microns $band_north] um are below [microns $band_height] um"
+# The pin corners' extent, from the partitions' signal pins
+set pins_x0           $core_x1
+set pins_x1           $core_x0
+foreach cell $partitions {
+  foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pins_x0 [expr {min($pins_x0, [[$iterm getBBox] xMin])}]
+      set pins_x1 [expr {max($pins_x1, [[$iterm getBBox] xMax])}]
+    }
+  }
 }
-if {$gap_x1 - $gap_x0 < $ram_gap} {
-  error "gap of [microns [expr {$gap_x1 - $gap_x0}]] um in the macro row is below [microns $ram_gap] um"
+if {[$ram_box(gain) xMax] + $ram_halo > $pins_x0 || [$ram_box(sums0) xMin] - $ram_halo < $pins_x1} {
+  error "a macro stands between the pin corners, [microns $pins_x0] to [microns $pins_x1] um"
 }
-puts "spine [microns $spine_y0] to [microns $spine_y1] um, bands [microns $band_south] and [microns $band_north] um"
-puts "macro row gap [microns $gap_x0] to [microns $gap_x1] um, channel [microns $channel_x0] to [microns $channel_x1] um"
+set band_gain         [expr {min($ram_y - $spine_y0, $spine_y1 - $ram_y - $ram_h)}]
+set band_sums         [expr {[$ram_box(sums1) yMin] - [$ram_box(sums0) yMax]}]
+if {$band_gain < $band_height || $band_sums < $band_height} {
+  error "logic bands of [microns $band_gain] and [microns $band_sums] um are below [microns $band_height] um"
+}
+puts "pin corners [microns $pins_x0] to [microns $pins_x1] um, sums band [microns $band_sums] um"
+puts "spine [microns $spine_y0] to [microns $spine_y1] um, channel [microns $channel_x0] to [microns $channel_x1] um"
 
 # -----------------------------------------------------------------------------
 # Rows and keep-outs
@@ -176,6 +188,14 @@ foreach cell $partitions {
 # North of the spine the gap between the partitions carries only straps.
 create_blockage -region [list [microns [$north_west xMax]] [microns $spine_y1] [microns [$north_east xMin]] [microns $core_y1]]
 
+# South of it the channel carries the clock, reset and test nets from their
+# pins to the spine. Logic placed there would crowd its few vertical tracks,
+# so only the port buffers at the foot and repeaters on the long nets stand
+# in it.
+set port_pocket       [dbu 40.0]
+create_blockage -soft -region [list [microns $channel_x0] [microns [expr {$core_y0 + $port_pocket}]] \
+  [microns $channel_x1] [microns $spine_y0]]
+
 foreach cell [get_cells -filter "ref_name == $ram" *] {
   set box [[$block findInst [get_full_name $cell]] getBBox]
   create_blockage -region [list \
@@ -183,9 +203,6 @@ foreach cell [get_cells -filter "ref_name == $ram" *] {
     [microns [expr {min([$box xMax] + $ram_halo, $core_x1)}]] [microns [expr {[$box yMax] + $ram_halo}]]]
 }
 
-# The gap stays open for the north partitions' nets, as logic in it would
-# crowd their routes at the row.
-create_blockage -soft -region [list [microns $gap_x0] [microns $ram_y] [microns $gap_x1] [microns [expr {$ram_y + $ram_h}]]]
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -196,8 +213,9 @@ set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:[microns $sp
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] \
   -region bottom:[microns $channel_x0]-[microns $channel_x1]
 
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
-  -exclude left:[microns [expr {$ram_y - $ram_halo}]]-[microns [expr {$ram_y + $ram_h + $ram_halo}]]
+# Two tracks between pins: at one, the router's Metal3 landings on the
+# channel's south pins broke their spacing.
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # -----------------------------------------------------------------------------
 # Save

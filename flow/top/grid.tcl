@@ -2,7 +2,7 @@
 # grid.tcl : dsb_top supply ring, straps, macro grids and taps
 # =============================================================================
 
-read_db $::env(TOP_DIR)/1_floorplan.odb
+read_db $::env(TOP_DIR)/2_scan.odb
 set_thread_count $::env(THREADS)
 
 set db       [ord::get_db]
@@ -157,4 +157,4 @@ foreach net {VDD VSS} {
 }
 close $taps_file
 
-write_db $::env(TOP_DIR)/2_grid.odb
+write_db $::env(TOP_DIR)/3_grid.odb

@@ -1,14 +1,15 @@
 # =============================================================================
-# place.tcl : dsb_top global placement, repair and slow-corner timing
+# place.tcl : dsb_top global placement, scan chains and repair
 # =============================================================================
 
-read_db $::env(TOP_DIR)/2_grid.odb
-source flow/common/libraries.tcl
-read_liberty $::env(PART_LIB)
+read_db $::env(TOP_DIR)/3_grid.odb
+source flow/top/libraries.tcl
 source flow/common/settings.tcl
 read_sdc constraints/dsb_top.func.sdc
-set_routing_layers -signal Metal1-TopMetal1
+source flow/common/scan.tcl
+source flow/top/routing.tcl
 
+set db      [ord::get_db]
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
 set reports $::env(TOP_DIR)/reports
@@ -21,7 +22,125 @@ file mkdir $reports
 # Every port that switches gets a buffer next to its pin.
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density 0.6
+# The interface nets run along the spine, so the cells are spread for their
+# routes.
+global_placement -timing_driven -routability_driven -density 0.5
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Top chain i enters at scan_in[i], runs through chain i mod 4 of partition
+# i / 4, and ends in a segment of the top's own flip-flops at scan_out[i].
+# The flip-flops are cut by count into west and east halves and each half
+# into south and north, one quarter a partition, beside its pin corner. A
+# quarter is cut into four bands, one a chain. A chain runs out from the
+# centre line through the half of its band nearer its partition, and back
+# through the other half, in columns that alternate up and down.
+set channel_x0   [[[$block findInst u_part0] getBBox] xMax]
+set channel_x1   [[[$block findInst u_part1] getBBox] xMin]
+set centre_x     [expr {($channel_x0 + $channel_x1) / 2.0 / $dbu}]
+set column_width 20.0
+set twins        [dict values $scan_twins]
+
+proc serpentine {flops direction} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {$direction * int(abs($x - $::centre_x) / $::column_width)}]
+    lappend keyed [list $inst $column [expr {($column % 2 == 0) ? $y : -$y}]]
+  }
+  return [lmap flop [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $flop 0}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $twins} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+set flops [lsort -real -index 1 $flops]
+set total [llength $flops]
+set half  [expr {$total / 2}]
+
+set quarters {}
+foreach side [list [lrange $flops 0 $half-1] [lrange $flops $half end]] {
+  set side  [lsort -real -index 2 $side]
+  set split [expr {[llength $side] / 2}]
+  lappend quarters [lrange $side 0 $split-1] [lrange $side $split end]
+}
+
+# Quarters in the order west-south, west-north, east-south, east-north
+set partition_quarter {u_part0 0 u_part2 1 u_part1 2 u_part3 3}
+set tie_high          [$db findMaster sg13g2_tiehi]
+set lockup_latch      [$db findMaster sg13g2_dllrq_1]
+
+for {set chain 0} {$chain < 16} {incr chain} {
+  set partition  u_part[expr {$chain / 4}]
+  set part_chain [expr {$chain % 4}]
+  set quarter    [lindex $quarters [dict get $partition_quarter $partition]]
+  set count      [llength $quarter]
+  set band       [lrange $quarter [expr {$part_chain * $count / 4}] [expr {($part_chain + 1) * $count / 4 - 1}]]
+  set split      [expr {[llength $band] / 2}]
+  set lower      [lrange $band 0 $split-1]
+  set upper      [lrange $band $split end]
+  set part_inst  [$block findInst $partition]
+  set part_box   [$part_inst getBBox]
+  set core       [$block getCoreArea]
+  set south      [expr {[$part_box yMax] * 2 < [$core yMax] + [$core yMin]}]
+  if {$south} {
+    set order [concat [serpentine $lower 1] [serpentine $upper -1]]
+  } else {
+    set order [concat [serpentine $upper 1] [serpentine $lower -1]]
+  }
+
+  # A chain must not end on the reset synchronizer's first stage.
+  if {[string match "u_rst_sync.meta*" [[lindex $order end] getName]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  # The partition's scan output is freed from the port and its buffer.
+  set output    scan_out\[$chain\]
+  set part_pin  [$part_inst findITerm scan_out\[$part_chain\]]
+  set part_net  [$part_pin getNet]
+  set port      [port_net $output]
+  if {$part_net eq $port} {
+    $part_pin disconnect
+    set part_net [odb::dbNet_create $block ${partition}_scan_out_$part_chain]
+    $part_pin connect $part_net
+  } else {
+    free_port_net $port
+  }
+
+  # Lockup latch, open while the clock is low, beside the partition's pin.
+  # It hands the partition's last bit to the top's first flip-flop half a
+  # cycle later, so that the two clock arrivals may differ by up to that.
+  set latch   [odb::dbInst_create $block $lockup_latch scan_lockup_$chain]
+  set tie     [odb::dbInst_create $block $tie_high scan_lockup_tie_$chain]
+  set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[$part_inst findITerm clk] getNet]
+  [$latch findITerm D] connect $part_net
+  set net [odb::dbNet_create $block scan_lockup_$chain]
+  [$latch findITerm Q] connect $net
+  set pin_x [[$part_pin getBBox] xMin]
+  set pin_y [expr {$south ? [$part_box yMax] : [$part_box yMin] - [$lockup_latch getHeight]}]
+  foreach cell [list $latch $tie] {
+    $cell setLocation $pin_x $pin_y
+    $cell setPlacementStatus PLACED
+  }
+
+  foreach inst $order {
+    set iterm [$inst findITerm SCD]
+    $iterm disconnect
+    $iterm connect $net
+    set net [pin_net $inst Q]
+  }
+  port_buffer "scan_out_buffer_$chain" $output $net [port_net $output]
+  puts "scan chain $chain: $partition chain $part_chain and [llength $order] flip-flops"
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -34,6 +153,9 @@ repair_design -case_ports
 
 detailed_placement
 check_placement
+
+# Supply pins of the cells that repair and scan have added
+global_connect
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -77,6 +199,7 @@ close $utilization
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -format end > $reports/place_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/place_paths.rpt
 
@@ -93,5 +216,5 @@ foreach cell [get_cells -filter "ref_name == dsb_part" *] {
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 
-write_db  $::env(TOP_DIR)/3_place.odb
-write_def $::env(TOP_DIR)/3_place.def
+write_db  $::env(TOP_DIR)/4_place.odb
+write_def $::env(TOP_DIR)/4_place.def

@@ -1,0 +1,81 @@
+# =============================================================================
+# cts.tcl : partition clock tree, port trees and repair
+# =============================================================================
+
+read_db $::env(PART_DIR)/4_place.odb
+set timing_corners {slow fast}
+source flow/common/libraries.tcl
+source flow/common/settings.tcl
+source flow/common/fanout.tcl
+
+# The scan enable is left free, so that shift paths get hold repair too.
+read_sdc constraints/dsb_part.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set reports $::env(PART_DIR)/reports
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The fanout limit of 8 binds the tree too. Branches behind the clock gates
+# are balanced against the free registers, within the skew bound. No
+# distance between buffers: its least value of 40 rows made a tree of 28
+# levels and 2.2 ns, against 8 levels and 1.7 ns without it.
+clock_tree_synthesis \
+  -sink_clustering_size 8 \
+  -max_skew             0.15
+
+report_clock_skew -digits 3
+
+# -----------------------------------------------------------------------------
+# Reset and scan enable trees
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement left 16 levels of buffers behind the reset and 12
+# behind the scan enable. They come out, and the tree builder, given the two
+# nets, builds a balanced tree for each, which later repairs leave alone.
+set tree_nets [concat [strip_port_tree rst_n] [strip_port_tree scan_en]]
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -apply_ndr none
+foreach port {rst_n scan_en} {
+  hold_port_tree $port
+  report_port_tree $port
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/dsb_part.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 0.1
+
+detailed_placement
+check_placement
+global_connect
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end  > $reports/cts_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+foreach port {rst_n scan_en} {
+  report_port_tree $port
+}
+
+write_db $::env(PART_DIR)/5_cts.odb

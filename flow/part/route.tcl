@@ -1,0 +1,76 @@
+# =============================================================================
+# route.tcl : partition detailed route, fill and final timing
+# =============================================================================
+
+read_db $::env(PART_DIR)/6_grt.odb
+set timing_corners {slow fast}
+source flow/common/libraries.tcl
+source flow/common/settings.tcl
+
+# Scan enable free, as in the earlier stages
+set ::clock_tree_built 1
+read_sdc constraints/dsb_part.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+set reports $::env(PART_DIR)/reports
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# -----------------------------------------------------------------------------
+# Timing repair on extracted wires
+# -----------------------------------------------------------------------------
+
+# Hold into the memories' data pins fell from 0.08 ns at global route to
+# 0.04 ns at sign-off. It is repaired again on the extracted wires, with the
+# extraction rules that sign-off reads, and rerouted.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+repair_routed_timing \
+  -hold_margin  0.1 \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args   [list -output_drc $reports/route_drc.rpt]
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Plain fillers only: the decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check_antennas -report_file $reports/route_antennas.rpt
+check_wiring
+drt::check_drc -output_file $reports/route_check_drc.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db      $::env(PART_DIR)/final.odb
+write_verilog $::env(PART_DIR)/final.v
+write_def     $::env(PART_DIR)/final.def
+
+# Nominal capacitance, which sign-off takes 12% up at the slow corner and
+# 12% down at the fast one
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_design_area
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end  > $reports/route_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/route_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt

@@ -1,0 +1,76 @@
+# =============================================================================
+# cts.tcl : dsb_top clock tree, timing repair and legalization
+# =============================================================================
+
+read_db $::env(TOP_DIR)/4_place.odb
+source flow/top/libraries.tcl
+source flow/common/settings.tcl
+read_sdc constraints/dsb_top.func.sdc
+source flow/top/routing.tcl
+
+set reports $::env(TOP_DIR)/reports
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree's leaves. The partitions'
+# clock pins count with the insertion delay that their timing views give,
+# so their branches start early by that much.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# The port budgets count from the registers' mean clock arrival once the
+# tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/dsb_top.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+file delete $reports/cts_partitions.rpt
+foreach cell [get_cells -filter "ref_name == dsb_part" *] {
+  report_checks -path_delay min -through [get_pins -of_objects $cell -filter "name == clk"] -format full_clock_expanded \
+    >> $reports/cts_partitions.rpt
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The scan enable and the test mode are constant in every mode, so no slew
+# reaches their trees while the case analysis holds: they are repaired with
+# it lifted. The margin keeps these long trees and the reset tree clear of
+# the slew limit once extracted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+read_sdc constraints/dsb_top.func.sdc
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.15
+
+# The reset bypass of test mode, from the rst_n pin through the reset tree,
+# is timed only with test_mode at 1.
+read_sdc constraints/dsb_top.capture.sdc
+repair_timing -setup -setup_margin 0.05
+read_sdc constraints/dsb_top.func.sdc
+detailed_placement
+check_placement
+
+# Supply pins of the tree and repair cells
+global_connect
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+
+write_db  $::env(TOP_DIR)/5_cts.odb

@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. dsb_top.rst : top-level layout runs from floorplan to GDS
+.. ===========================================================================
+
+=======================================
+Run record: top level, floorplan to GDS
+=======================================
+
+1 Purpose
+=========
+
+These runs take ``dsb_top`` from the floorplan to a routed and merged GDS at
+``SLOTS`` = 6, on the partition's views of 1658.40 x 831.60 um. The die is
+3457.44 x 2079.00 um (1.66:1): two partitions and the 40 um channel across,
+two partitions and the 310 um spine up, in a 50 um ring margin. The scripts
+are ``flow/top/`` and the targets ``place-top`` to ``final-top``.
+
+Each run was made on the top netlist of the same RTL. The first run used the
+partition's views from its placed database, whose clock pin has no insertion
+delay. From the sixth run on, the views came from the routed partition, with
+an insertion delay of 1.45 to 1.94 ns at the slow corner.
+
+2 Results
+=========
+
+The table below lists the runs that decided something, each with the last
+stage that it reached. Slacks are the flow's own at the slow and fast
+corners: after the clock tree on estimated wires for the runs that stopped
+at global route, on extracted wires for the routed ones. Overflow is global
+routing's total and DRC the router's count. Area is that of the top's own
+cells at placement (runs 1 to 6) or after routing (runs 7 to 9), without
+the partitions, the macros and fill. Utilization is that area over the
+spine's and channel's rows, 903,208 um2 in runs 1 to 3 and 897,602 um2 from
+run 7 on. A dash marks a figure that the run did not record.
+
+===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
+Run  Change                               Stage reached   WNS     TNS  Hold    Overflow  DRC  Area     Util.
+===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
+1    macro row about the centre line      global route    +0.793  0    +0.101  32,226    --   439,014  48.6%
+2    layer shares 0.25, 0.25 and 0.1      global route    +0.793  0    +0.101  14,914    --   439,014  48.6%
+3    routability-driven placement at 0.5  global route    --      --   --      13,590    --   441,527  48.9%
+4    channel kept clear, shares 0.1       global route    +0.866  0    +0.100  3,892     --   --       --
+5    gain west of the gap, sums east      global route    +0.980  0    +0.100  3,554     --   --       --
+6    gain and sums at the spine's ends    global route    +0.896  0    +0.100  2,715     --   --       --
+7    sums tables beyond the pin corners   detailed route  +0.587  0    +0.069  0         0    470,694  52.4%
+8    reset bypass repaired in capture     detailed route  +0.260  0    --      0         7    --       --
+9    two tracks between pins              GDS             +0.638  0    +0.036  0         0    473,339  52.7%
+10   hold margin 0.15 ns                  GDS             +0.518  0    +0.090  0         0    479,094  53.4%
+11   test ports' trees at a slew margin   GDS             +0.842  0    +0.103  1         0    --       --
+12   their case analysis lifted           GDS             +0.544  0    +0.088  0         0    --       --
+13   partition's new views                GDS             +0.850  0    +0.072  0         0    478,505  53.3%
+===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
+
+Sign-off's slack and electrical checks, on extracted wires at three
+corners in the three modes, are listed below for the two routed runs that
+it read.
+
+===  ===========================  =========================  ==========================================
+Run  Setup (func, slow)           Hold (fast)                Verdict
+===  ===========================  =========================  ==========================================
+7    +0.205 ns                    +0.047 ns                  recovery fails by 0.151 ns in shift and
+                                                             capture
+9    +0.328 ns                    +0.015 ns                  66 slack and 28 electrical items pass
+10   +0.195 ns                    +0.072 ns                  slew fails at 9 scan-enable pins, 2.678 ns
+                                                             against 2.507
+11   +0.621 ns                    +0.091 ns                  slew fails at the same 9 pins
+12   --                           --                         no result: the partition's LEF changed
+                                                             under the run
+13   +0.571 ns                    +0.039 ns                  66 slack and 28 electrical items pass
+===  ===========================  =========================  ==========================================
+
+3 Diagnosis
+===========
+
+**Runs 1 to 3.** The macro row stood across the middle of the spine with
+its gap on the centre line. Global routing overflowed along both bands and
+over the row. Smaller layer shares and a routability-driven placement at a
+density of 0.5 halved the overflow but left it spread over the spine.
+
+**Run 4.** Route guides showed 174 nets crossing the channel at 700 um, most
+of them between top registers that the placer had put in the channel's
+rows. A soft blockage now keeps the channel clear above a 40 um pocket for
+the port buffers. With the layer shares at 0.1 on Metal2 and Metal3 and
+0.05 above, the overflow fell to 3,892, left over the macro row.
+
+**Runs 5 and 6.** Over a macro only TopMetal1 runs north and south, so the
+nets between the two bands crossed the row over the macros wherever these
+stood. Moving the gap or the macros along the row moved the overflow with
+them, since the partitions' pin corners span 859 to 2598 um, about half the
+spine's length.
+
+**Run 7.** The gain table stays across the middle of the spine's west end,
+and the two sums tables stand one above the other at the east end, beyond
+the east partitions' pins, with their pins facing the 161 um band between
+them. No macro stands between the pin corners. Global routing closed with
+no overflow and 19% of its capacity used, and detailed routing closed with
+no violation and no antenna fault. This changes the plan's floorplan
+(section Floorplan of the implementation plan), which puts the three macros
+in one row across the middle of the spine.
+
+**Run 8.** The sign-off slack check of run 7 failed recovery in the shift
+and capture modes: in test mode the reset pin drives the reset tree through
+the bypass, which the functional constraints hold off by case analysis. The
+tree and global-route stages now repair setup once more with the capture
+constraints, which took the recovery slack from -0.304 to +0.183 ns in the
+flow. Detailed routing then left 7 Metal3 spacing faults between
+neighbouring pins on the south edge, placed one track apart, and did not
+reach its antenna repair.
+
+**Run 9.** With two tracks between pins the route closed with no violation
+and no antenna fault. Sign-off's slack and electrical checks pass in every
+mode and corner. Hold is thinnest at the fast corner into the sums tables'
+data inputs (+0.015 ns), with the flow's hold margin at 0.1 ns.
+
+**Runs 10 to 12.** A hold margin of 0.15 ns raised sign-off's hold to
++0.072 ns, but 9 scan-enable pins then broke the slew limit: a buf_1 of the
+scan-enable tree drove a 1.5 mm wire. The scan enable is held constant by
+case analysis in every mode, so the timer gives its tree no slew and
+repair leaves it alone, with -case_ports too. The tree and global-route
+stages now lift the test ports' case analysis for repair_design, with a 20%
+slew margin, and read the constraints again after it. The sign-off run of
+run 12 stopped on 193 nets at the partition's pins that its extraction
+could not order: the partition's LEF had been written again during the run.
+
+**Run 13.** The same scripts on the partition's new views, whose LEF now
+states antenna values for its pins. The partition's clock insertion delay
+is 1.47 to 1.98 ns at the slow corner.
+
+4 Clock tree and scan
+=====================
+
+The tree builder balances the partitions' clock pins against the top's
+registers by the insertion delay of the partition's views. In run 13 the
+four partition clock pins are reached 0.22 to 0.23 ns after the clock port
+at the slow corner, from one branch, and the top's registers up to 2.08 ns
+after it, so that the partitions' registers (1.69 to 2.21 ns) and the
+top's meet. The tree has 1,195 buffers and inverters at a fanout of at most
+8, and the largest slew at a register clock pin is 99 ps at the slow
+corner. The tree builder puts the root at the clock pin on the south edge
+and runs the trunk up the channel. A root buffer placed by hand at the
+spine's centre, with the tree built below it alone, left the nets behind
+the clock gates without a tree (slews of 10 ns) and was dropped.
+
+Each of the 16 chains leaves its partition through a lockup latch and then
+passes 297 of the top's 4,753 scan flip-flops (298 in chain 15) to its
+scan output, with no inversion. A trace of the routed database through the
+repair buffers confirmed each chain, and none ends on the reset
+synchronizer's first stage.
+
+5 Sign-off figures
+==================
+
+Sign-off's slack and electrical checks on run 13 pass in every mode and at
+every corner. Setup is +0.571 ns in the functional and capture modes at the
+slow corner (from ``u_out_merge.last_grant`` to ``m_axis_tdata``), and
++2.37 ns in shift. Hold is +0.039 ns at the fast corner, into the data
+inputs of a sums table. Recovery through the reset bypass is +2.37 ns at the
+slow corner in capture. The worst slew is 0.256 ns against 0.595 at the
+gain table's read enable. The early run on the placed DEF passes lock, sdc,
+constrained and exceptions.
+
+6 Open items
+============
+
+The KLayout decks, the strict antenna deck and the full sign-off of the top
+have not been run. The partition's views and GDS are those of its routed
+run at the time, not of its sign-off; the top's clock tree and hold repair
+rest on them, and the top is rebuilt when they change.
