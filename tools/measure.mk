@@ -1,0 +1,209 @@
+# =============================================================================
+# measure.mk : scan shift, power ratio and flat timing checks
+# =============================================================================
+
+# Included by the main Makefile after flow.mk and top.mk, whose kit paths,
+# build folders and partition views it uses. Each check prints its figures,
+# fails on a missed target, and fails when it cannot run.
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+MEASURE_DIR     ?= $(BUILD)/measure
+MEASURE_THREADS ?= 3
+MEASURE_CORES   ?= 12-14
+MEASURE_RUN     := taskset -c $(MEASURE_CORES)
+PYTHON          ?= python3
+VERILATOR       ?= verilator
+OPENROAD        ?= openroad
+
+# The levels' layouts are copied here when their content changes, and never
+# named as prerequisites: the flow's own rules would then rerun its stages.
+MEASURE_INPUTS  := $(MEASURE_DIR)/inputs
+PART_FINAL_V    := $(MEASURE_INPUTS)/dsb_part.v
+PART_FINAL_DEF  := $(MEASURE_INPUTS)/dsb_part.def
+TOP_LAYOUT_DEF  := $(MEASURE_INPUTS)/dsb_top.def
+MEASURE_PART_LEF := $(MEASURE_INPUTS)/dsb_part.lef
+TOP_LAYOUT_FROM ?= $(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/7_route.def $(TOP_DIR)/4_place.def))
+
+# Parasitics from the last full sign-off run of each level
+PART_SPEF_DIR   ?= $(BUILD)/signoff/dsb_part_full/parasitics
+TOP_SPEF_DIR    ?= $(firstword $(wildcard $(BUILD)/signoff/dsb_top_full/parasitics $(BUILD)/signoff/dsb_top_slack/parasitics))
+
+# Targets
+SCAN_PERIOD_NS  ?= 40
+SCAN_EXPECT     ?=
+POWER_IDLE_PCT  ?= 15
+POWER_ONE_PCT   ?= 40
+POWER_CORNER    ?= typ
+SKEW_LIMIT_NS   ?= 0.7
+
+MEASURE_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MEASURE_MEMORIES := $(MEASURE_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(MEASURE_KIT)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                    $(MEASURE_KIT)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+# The kit's cell models are built on primitives that Verilator does not read,
+# so the cells come from the Liberty view, and the clock gate, which that
+# view gives only as a state table, from a model of our own.
+MEASURE_CELLS   := $(MEASURE_DIR)/cells.v tests/probes/scan_cells.sv
+
+MEASURE_VERILATOR = $(MEASURE_RUN) $(VERILATOR) --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+  -DFUNCTIONAL --x-initial unique --x-assign unique -j $(MEASURE_THREADS)
+
+.PHONY: check-scan check-scan-part check-scan-top check-power check-flat-timing measure-force
+
+measure-force:
+
+# $(call snapshot,COPY,SOURCE)
+define snapshot
+$(1): measure-force
+	@test -f "$(2)" || { echo "measure: $(1) has no source yet"; exit 1; }
+	@mkdir -p $$(@D)
+	@cmp -s $(2) $$@ || cp $(2) $$@
+
+endef
+
+$(eval $(call snapshot,$(PART_FINAL_V),$(PART_DIR)/final.v))
+$(eval $(call snapshot,$(PART_FINAL_DEF),$(PART_DIR)/final.def))
+$(eval $(call snapshot,$(MEASURE_PART_LEF),$(PART_DIR)/views/dsb_part.lef))
+$(eval $(call snapshot,$(TOP_LAYOUT_DEF),$(TOP_LAYOUT_FROM)))
+
+$(MEASURE_DIR)/cells.v:
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+# -----------------------------------------------------------------------------
+# Top netlist from the layout
+# -----------------------------------------------------------------------------
+
+$(MEASURE_DIR)/dsb_top.v $(MEASURE_DIR)/dsb_top_sim.v &: $(TOP_LAYOUT_DEF) $(MEASURE_PART_LEF) scripts/measure_scan.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$(TOP_LAYOUT_DEF) PART_LEF=$(MEASURE_PART_LEF) \
+	  NETLIST_OUT=$(MEASURE_DIR)/dsb_top.v SIMULATION_NETLIST_OUT=$(MEASURE_DIR)/dsb_top_sim.v \
+	  $(MEASURE_RUN) $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) scripts/measure_scan.tcl \
+	  > $(MEASURE_DIR)/dsb_top_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/dsb_top_netlist.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# $(call scan_shift,LEVEL,TOP MODULE,CHAINS,NETLISTS)
+define scan_shift
+$(MEASURE_DIR)/scan_$(1)/scan.bin: $(MEASURE_CELLS) $(4) tests/probes/scan_shift.sv
+	rm -rf $(MEASURE_DIR)/scan_$(1)/obj
+	mkdir -p $(MEASURE_DIR)/scan_$(1)
+	$(MEASURE_VERILATOR) --binary --top-module scan_shift -DSCAN_DUT=$(2) -GCHAINS=$(3) \
+	  -GPERIOD_NS=$(SCAN_PERIOD_NS) --Mdir $(MEASURE_DIR)/scan_$(1)/obj -o ../scan.bin \
+	  $(MEASURE_CELLS) $(MEASURE_MEMORIES) $(4) tests/probes/scan_shift.sv \
+	  > $(MEASURE_DIR)/scan_$(1)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(MEASURE_DIR)/scan_$(1)/build.log; exit 1; }
+
+check-scan-$(1): $(MEASURE_DIR)/scan_$(1)/scan.bin measure-force
+	cycles=$$$$($(PYTHON) scripts/measure_scan.py lengths --top $(2) $(addprefix --netlist ,$(4))) \
+	  || { echo "$$$$cycles"; exit 1; }; \
+	$(MEASURE_RUN) $(MEASURE_DIR)/scan_$(1)/scan.bin +verilator+rand+reset+2 +cycles=$$$$((cycles + 300)) \
+	  > $(MEASURE_DIR)/scan_$(1)/run.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/scan_$(1)/run.log; echo "scan: $(1) run failed"; exit 1; }
+	$(PYTHON) scripts/measure_scan.py check --top $(2) $(addprefix --netlist ,$(4)) \
+	  --log $(MEASURE_DIR)/scan_$(1)/run.log $(addprefix --expect ,$(SCAN_EXPECT)) \
+	  > $(MEASURE_DIR)/scan_$(1)/result.txt; status=$$$$?; cat $(MEASURE_DIR)/scan_$(1)/result.txt; exit $$$$status
+endef
+
+$(eval $(call scan_shift,part,dsb_part,4,$(PART_FINAL_V)))
+$(eval $(call scan_shift,top,dsb_top,16,$(MEASURE_DIR)/dsb_top_sim.v $(PART_FINAL_V)))
+
+check-scan: check-scan-part check-scan-top
+
+# -----------------------------------------------------------------------------
+# Power ratios
+# -----------------------------------------------------------------------------
+
+# The top's bench runs with the partition as its final netlist, and the
+# activity of u_part0 is measured on the partition's layout. The top's own
+# cells are left out until the top has a netlist of its own.
+POWER_DIR    := $(MEASURE_DIR)/power_part
+POWER_CASES  := full_load one_partition idle
+POWER_SCOPE  := dsb_tb.dut.u_part0
+POWER_RTL    := $(COMMON_RTL) $(TOP_RTL)
+POWER_BENCH  := tb/dsb_tb.sv
+
+# Names that start with an underscore, as synthesis gives most nets, are
+# traced only on request.
+$(POWER_DIR)/bench.bin: $(MEASURE_CELLS) $(PART_FINAL_V) $(POWER_RTL) $(POWER_BENCH) scripts/measure_power.cpp
+	rm -rf $(POWER_DIR)/obj
+	mkdir -p $(POWER_DIR)
+	$(MEASURE_VERILATOR) --cc --exe --build --trace --trace-underscore --top-module dsb_tb \
+	  --Mdir $(POWER_DIR)/obj -o ../bench.bin scripts/measure_power.cpp \
+	  $(MEASURE_CELLS) $(MEASURE_MEMORIES) $(PART_FINAL_V) $(POWER_RTL) $(POWER_BENCH) \
+	  > $(POWER_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(POWER_DIR)/build.log; exit 1; }
+
+$(POWER_DIR)/%.window.vcd: $(POWER_DIR)/bench.bin
+	$(MEASURE_RUN) $(POWER_DIR)/bench.bin +case=$* +period_ns=8.695 +vcd=$(POWER_DIR)/$*.vcd \
+	  > $(POWER_DIR)/$*.log 2>&1; status=$$?; grep -q '^BENCH PASS' $(POWER_DIR)/$*.log && [ $$status -eq 0 ] \
+	  || { tail -5 $(POWER_DIR)/$*.log; echo "power: bench run of $* failed"; exit 1; }
+	$(PYTHON) scripts/measure_power.py window $(POWER_DIR)/$*.vcd $@ --scope $(POWER_SCOPE) --marker chip_valid
+	rm -f $(POWER_DIR)/$*.vcd
+
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.window.vcd scripts/measure_power.tcl $(PART_FINAL_DEF)
+	LAYOUT_DEF=$(PART_FINAL_DEF) ACTIVITY=$< SCOPE=$(subst .,/,$(POWER_SCOPE)) CORNER=$(POWER_CORNER) \
+	  SPEF=$(wildcard $(PART_SPEF_DIR)/$(POWER_CORNER)_*.spef) SDC=constraints/dsb_part.func.sdc \
+	  $(MEASURE_RUN) $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) scripts/measure_power.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+check-power: $(foreach name,$(POWER_CASES),$(POWER_DIR)/$(name).power.rpt)
+	@echo "power: partition level, u_part0 of the top's bench"
+	$(PYTHON) scripts/measure_power.py ratios --reference full_load \
+	  $(foreach name,$(POWER_CASES),--report $(name)=$(POWER_DIR)/$(name).power.rpt) \
+	  --limit idle=$(POWER_IDLE_PCT) --limit one_partition=$(POWER_ONE_PCT) \
+	  > $(POWER_DIR)/result.txt; status=$$?; cat $(POWER_DIR)/result.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# Every mode at the slow and fast corners, one corner a session. The top's
+# netlist links the partition's final netlist under each instance, and each
+# level reads its own extraction. Until the top is routed and extracted,
+# the partition is timed alone and the check fails.
+FLAT_DIR     := $(MEASURE_DIR)/flat
+FLAT_MODES   := func shift capture
+FLAT_CORNERS := slow fast
+FLAT_TOP     := $(if $(and $(wildcard $(TOP_DIR)/7_route.def),$(TOP_SPEF_DIR)),top,part)
+
+# The top's netlist is the one that its extraction was made from, where
+# sign-off wrote it, and else the one written here from the same layout.
+FLAT_TOP_NETLIST := $(firstword $(wildcard $(TOP_SPEF_DIR)/../layout/final.v) $(MEASURE_DIR)/dsb_top.v)
+
+# Sign-off rewrites its folder on each run, so the netlist and extraction
+# are copied together before any session reads them.
+$(FLAT_DIR)/top/final.v: $(FLAT_TOP_NETLIST) $(wildcard $(TOP_SPEF_DIR)/*.spef)
+	mkdir -p $(@D)
+	cp $(TOP_SPEF_DIR)/slow_1p08V_125C.spef $(TOP_SPEF_DIR)/fast_1p32V_m40C.spef $(@D)/
+	cp $(FLAT_TOP_NETLIST) $@
+
+ifeq ($(FLAT_TOP),top)
+FLAT_SETTINGS = DESIGN=dsb_top NETLISTS="$(abspath $(FLAT_DIR)/top/final.v $(PART_FINAL_V))" \
+  SPEF_DIR=$(abspath $(FLAT_DIR)/top) PART_SPEF_DIR=$(abspath $(PART_SPEF_DIR)) \
+  PART_INSTANCES="u_part0 u_part1 u_part2 u_part3" SDC=$(abspath constraints/dsb_top.$(1).sdc)
+FLAT_INPUTS   = $(FLAT_DIR)/top/final.v $(PART_FINAL_V)
+else
+FLAT_SETTINGS = DESIGN=dsb_part NETLISTS="$(abspath $(PART_FINAL_V))" \
+  SPEF_DIR=$(abspath $(PART_SPEF_DIR)) PART_SPEF_DIR= PART_INSTANCES= \
+  SDC=$(abspath constraints/dsb_part.$(1).sdc)
+FLAT_INPUTS   = $(PART_FINAL_V)
+endif
+
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/measure_flat_timing.tcl measure-force
+	mkdir -p $(@D)
+	$(call FLAT_SETTINGS,$(firstword $(subst ., ,$*))) MODE=$(firstword $(subst ., ,$*)) \
+	  CORNER=$(lastword $(subst ., ,$*)) \
+	  $(MEASURE_RUN) sta -no_init -exit -threads $(MEASURE_THREADS) scripts/measure_flat_timing.tcl \
+	  > $@ 2>&1; grep -q '^flat_clock_skew' $@ || { tail -20 $@; echo "flat timing: $* did not finish"; exit 1; }
+
+check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).log))
+	$(PYTHON) scripts/measure_flat_timing.py --level $(FLAT_TOP) --skew-limit $(SKEW_LIMIT_NS) $^ \
+	  > $(FLAT_DIR)/result.txt; status=$$?; cat $(FLAT_DIR)/result.txt; exit $$status
