@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/ci.mk
+-include tools/measure.mk
 
 # -----------------------------------------------------------------------------
 # Partition
