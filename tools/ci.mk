@@ -20,7 +20,7 @@ ci-model:
 # Bench and mutants
 # -----------------------------------------------------------------------------
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	$(SIGNOFF) run signoff/dsb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top -j $(THREADS)
