@@ -42,8 +42,9 @@ An entry marked *planned* names a check that does not exist yet.
        words at ``SLOTS`` = 8 and 75 at 6, set for the worst burst with the
        pilot loop at 48 cycles.
      - ``full_load`` run, which checks the first data symbol of every period
-       in every slot. A probe of the latest update arrival against the first
-       data read (*planned*).
+       in every slot. The update-arrival probe (``make
+       check-update-arrival``) measures the margin between each update and
+       the first data read of its period, 38 cycles at the least.
    * - 2
      - Reads happened only in turns that wrote, so the last period's data
        words waited 61 more words after the final pilot. At the end of a pass
@@ -75,7 +76,8 @@ An entry marked *planned* names a check that does not exist yet.
      - Minor
      - The pilot is accumulated from the lane outputs, the look-ahead is in
        the table, and the loop is planned at 39 of its 48 cycles.
-     - Pilot-loop measurement script, stage by stage (*planned*).
+     - Pilot-loop probe (``make check-pilot-loop``), stage by stage: 28
+       cycles without contention.
    * - 5
      - The two-flop reset synchronizer discards beats in the first two cycles
        after ``rst_n`` rises. A source counting chips from its first beat then
@@ -109,7 +111,8 @@ An entry marked *planned* names a check that does not exist yet.
      - Minor
      - ``SLOTS`` is 6 or 8, and lane ``l`` serves slot ``(2c + l) mod SLOTS``
        in cycle ``c``.
-     - An elaboration check that rejects any other value (*planned*).
+     - Elaboration fails on any other value, since the partition then
+       instantiates a module that does not exist (``slots_must_be_6_or_8``).
    * - 9
      - Word timing follows chip arrival, so with one chip every 5 cycles at
        ``SLOTS`` = 8 a symbol takes about 716 cycles and misses the 640-cycle
@@ -128,7 +131,8 @@ An entry marked *planned* names a check that does not exist yet.
      - The three macros lie in one row across the middle of a 250 um spine,
        with logic bands of at least 60 um on both sides and a 60 um gap in the
        row, next to the north partitions' pin corners, for their nets.
-     - Floorplan check in CI and the top's global route (both *planned*).
+     - The top's global route (run record of the top level). The row did
+       not route as planned and was changed after the review (section 3).
    * - 11
      - At 1,405 x 640 um and 52% utilization, 17,000 cells get 18.1 um2 each,
        while a scan flip-flop alone is 63.5 um2 and the plan already holds
@@ -138,8 +142,8 @@ An entry marked *planned* names a check that does not exist yet.
        cells, at 1,430 x 706 um in a 3,000 x 1,762 um die, and is resized
        after the first synthesis. The snapshot bit mask is tied high, which
        removes 64 hold buffers a partition.
-     - Utilization after the first synthesis and placement, in the run
-       records (*planned*).
+     - Trial synthesis run record, and the floorplan check in CI, which holds
+       the placed partition to 52% plus or minus 5.
 
 The reviewers also worked the following through and found them sound: the
 snapshot parity rule and ring depth, 28 data symbols of the four partitions
@@ -193,7 +197,9 @@ the architecture. Its cases are listed below in the same form.
      - Major
      - A staged row is written in the cycle after its last word, and
        ``pilot_select`` issues no pilot in that cycle, so no row waits.
-     - ``descriptors`` run, with gain writes during traffic.
+     - ``descriptors`` run, with gain writes during traffic, and
+       ``gain_corners``, which rewrites rows back to back during a pilot
+       burst.
    * - 4
      - A packet whose last chip is the last chip of a pass never finishes,
        because the interpolator waits for the next chip and the final pilot
@@ -219,3 +225,48 @@ the architecture. Its cases are listed below in the same form.
      - Results and symbols are single-cycle pulses sent against credits, four
        for each interface, into a four-entry queue per partition in the top.
      - Bit-exact symbol checks in every run.
+
+3 Changes after the review
+==========================
+
+Work after the review changed the plan in the places below. Each change was
+checked in the same way, by working the failing case through the new plan,
+and each has the run that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - 1
+     - The first synthesis gave 26,984 cells per partition at eight slots,
+       against an estimate of 17,000. The slot count moves the size less
+       than planned, since the window, lanes and port registers do not scale.
+     - Major
+     - ``SLOTS`` is 6, as the plan's rule asks (24,776 cells). The partition
+       outline became 1658.40 x 831.60 um at 52%, and the die 3457.44 x
+       2079.00 um (1.66:1).
+     - Trial synthesis run record. Every bench run at six slots.
+   * - 2
+     - The top's 19,000 placed cells filled a 250 um spine to 65.7% before
+       the scan flip-flops and the clock tree.
+     - Major
+     - The spine is 310 um high.
+     - Top-level run record, runs 1 to 3.
+   * - 3
+     - Over a 64x64 macro only TopMetal1 runs north and south, so the nets
+       between the spine's two bands crossed the macro row wherever the
+       macros stood. Global routing overflowed by 32,226, then 2,715 tracks
+       as the row and its gap moved.
+     - Major
+     - The gain table stands mid-spine at the west end, and the two sums
+       tables stand one above the other at the east end, beyond the
+       partitions' pin corners, with their pins facing the band between them.
+       No macro pin edge faces a partition, and their backs face partition
+       edges that carry no pins.
+     - Top-level run record, run 7 onwards: overflow 0.
+
