@@ -442,7 +442,7 @@ Port                Dir   Width  Use
 ``chip_index``      in    16     capture chip index of this beat
 ``cfg_valid``       in    1      register write
 ``cfg_addr``        in    4      register address (0: drift shift ``K``)
-``cfg_data``        in    32     register data
+``cfg_data``        in    5      register data (the drift shift is the only register)
 ``desc_valid``      in    1      descriptor
 ``desc_slot``       in    3      local slot
 ``desc_periods``    in    8      periods ``P``

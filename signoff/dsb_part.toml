@@ -24,6 +24,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chained during layout"
 
+# Inputs that the partition does not read
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset arrives already released by the top's synchronizer, so nothing inside depends on test mode; the port keeps the test interface of every level alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_timing[26]", "desc_timing[27]"]
+reason = "the sample address uses the offset modulo the 64-sample window, and carries in the offset update run only upward, so its two top bits reach nothing that is read"
+
 # =============================================================================
 # Implementation: modes, port budgets and files of the layout flow
 # =============================================================================

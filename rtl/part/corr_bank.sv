@@ -46,7 +46,9 @@ module corr_bank
   output logic [12:0]                 symbol_i,
   output logic [12:0]                 symbol_q,
   output logic [10:0]                 symbol_index,
-  output logic                        symbol_last
+  output logic                        symbol_last,
+
+  output logic                        busy
 );
 
   // Despread term of one chip
@@ -394,5 +396,12 @@ module corr_bank
   assign symbol_q     = 13'(derotated_q >>> 7);
   assign symbol_index = product_index;
   assign symbol_last  = product_last;
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  assign busy = (|pilot_ready) || pilot_credits != 3'(CREDITS) || pilot_valid || done_valid
+                || angle_valid || rotate_valid || product_valid;
 
 endmodule

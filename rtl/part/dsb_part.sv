@@ -18,7 +18,7 @@ module dsb_part
 
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_addr,
-  input  logic [31:0] cfg_data,
+  input  logic [4:0]  cfg_data,
 
   input  logic        desc_valid,
   input  logic [2:0]  desc_slot,
@@ -105,7 +105,7 @@ module dsb_part
 
   always_ff @(posedge cfg_clk) begin
     cfg_addr_q  <= cfg_addr;
-    cfg_shift_q <= cfg_data[4:0];
+    cfg_shift_q <= cfg_data;
   end
 
   logic        desc_clk;
@@ -224,6 +224,42 @@ module dsb_part
   end
 
   // ===========================================================================
+  // Core clock
+  // ===========================================================================
+
+  // Slot contexts, lanes, snapshot, correlators and symbol queue run on the
+  // core clock, which stops while no slot is loaded and no result is in
+  // flight. A registered descriptor, update or credit return starts it in
+  // its own cycle, and the flag keeps it running until every unit is back at
+  // rest. The flag resets high, so that the core sees clock edges through
+  // reset.
+  logic       core_clk;
+  logic       core_wake;
+  logic       core_active;
+  logic       ctx_busy;
+  logic [1:0] lane_busy;
+  logic       snap_busy;
+  logic       corr_busy;
+  logic       queue_busy;
+
+  assign core_wake = desc_valid_q || upd_valid_q || pilot_take_q || sym_take_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_active <= 1'b1;
+    end else begin
+      core_active <= core_wake || ctx_busy || (|lane_busy) || snap_busy || corr_busy || queue_busy;
+    end
+  end
+
+  clock_gate u_core_gate (
+    .clk       (clk),
+    .enable    (core_active || core_wake),
+    .scan_en   (scan_en),
+    .gated_clk (core_clk)
+  );
+
+  // ===========================================================================
   // Front end
   // ===========================================================================
 
@@ -268,7 +304,7 @@ module dsb_part
   logic [1:0]      request_negate;
 
   slot_ctx u_ctx (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .turn               (turn),
@@ -312,7 +348,8 @@ module dsb_part
     .lane_field_start   (request_field_start),
     .lane_field_end     (request_field_end),
     .lane_first_field   (request_first_field),
-    .lane_negate        (request_negate)
+    .lane_negate        (request_negate),
+    .busy               (ctx_busy)
   );
 
   logic [1:0]      lane_chip_valid;
@@ -328,7 +365,7 @@ module dsb_part
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     fe_lane u_lane (
-      .clk                (clk),
+      .clk                (core_clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .request_valid      (request_valid[lane]),
@@ -355,7 +392,8 @@ module dsb_part
       .chip_first_field   (lane_chip_first_field[lane]),
       .chip_negate        (lane_chip_negate[lane]),
       .chip_i             (lane_chip_i[lane]),
-      .chip_q             (lane_chip_q[lane])
+      .chip_q             (lane_chip_q[lane]),
+      .busy               (lane_busy[lane])
     );
   end
 
@@ -374,7 +412,7 @@ module dsb_part
   logic [1:0]  word_negate;
 
   snap_ctrl u_snap (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .turn         (turn),
@@ -395,7 +433,8 @@ module dsb_part
     .word_set     (word_set),
     .word_index   (word_index),
     .word_last    (word_last),
-    .word_negate  (word_negate)
+    .word_negate  (word_negate),
+    .busy         (snap_busy)
   );
 
   // ===========================================================================
@@ -410,7 +449,7 @@ module dsb_part
   logic        symbol_last;
 
   corr_bank u_corr (
-    .clk              (clk),
+    .clk              (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .chip_valid       (lane_chip_valid),
@@ -446,11 +485,12 @@ module dsb_part
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
     .symbol_index     (symbol_index),
-    .symbol_last      (symbol_last)
+    .symbol_last      (symbol_last),
+    .busy             (corr_busy)
   );
 
   sym_queue u_queue (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push_valid   (symbol_valid),
@@ -465,7 +505,8 @@ module dsb_part
     .sym_i        (sym_i),
     .sym_q        (sym_q),
     .sym_index    (sym_index),
-    .sym_last     (sym_last)
+    .sym_last     (sym_last),
+    .busy         (queue_busy)
   );
 
 endmodule

@@ -33,7 +33,9 @@ module fe_lane (
   output logic        chip_first_field,
   output logic        chip_negate,
   output logic [7:0]  chip_i,
-  output logic [7:0]  chip_q
+  output logic [7:0]  chip_q,
+
+  output logic        busy
 );
 
   // Chip flags carried down the lane: second, pilot, field start, field end,
@@ -64,6 +66,8 @@ module fe_lane (
       out_valid    <= mix_valid;
     end
   end
+
+  assign busy = read_valid || interp_valid || mix_valid || out_valid;
 
   // ===========================================================================
   // Window read and rotator table

@@ -25,28 +25,44 @@ module fe_window
 
   // Entries are cleared at reset, so that a packet starting within the first
   // beats after reset interpolates from zero samples instead of unknowns.
+  // A group gate of eight entries sits in front of the entry gates, so that
+  // only a quarter of them see the clock.
+  localparam int GROUP_BEATS = 8;
+  localparam int GROUPS      = WINDOW_BEATS / GROUP_BEATS;
+
   logic [WINDOW_BEATS-1:0][31:0] entry;
 
-  for (genvar beat = 0; beat < WINDOW_BEATS; beat++) begin : g_entry
-    logic        entry_clk;
-    logic [31:0] entry_q;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clk;
 
-    clock_gate u_gate (
+    clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (beat_valid && beat_index[4:0] == 5'(beat)),
+      .enable    (beat_valid && beat_index[4:3] == 2'(group)),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+      .gated_clk (group_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= beat_data;
-      end
-    end
+    for (genvar beat = 0; beat < GROUP_BEATS; beat++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] entry_q;
 
-    assign entry[beat] = entry_q;
+      clock_gate u_gate (
+        .clk       (group_clk),
+        .enable    (beat_index[2:0] == 3'(beat)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_q <= '0;
+        end else begin
+          entry_q <= beat_data;
+        end
+      end
+
+      assign entry[GROUP_BEATS * group + beat] = entry_q;
+    end
   end
 
   // ===========================================================================

@@ -53,7 +53,9 @@ module slot_ctx
   output logic [1:0]                  lane_field_start,
   output logic [1:0]                  lane_field_end,
   output logic [1:0]                  lane_first_field,
-  output logic [1:0]                  lane_negate
+  output logic [1:0]                  lane_negate,
+
+  output logic                        busy
 );
 
   localparam int LANE_SLOTS = SLOTS / 2;
@@ -535,5 +537,20 @@ module slot_ctx
       assign set_k2[slot][set]   = k2_q;
     end
   end
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  // Turn registers other than the valid and load flags only matter beside
+  // them, so they may hold stale values while the slots rest.
+  logic [SLOTS-1:0] slot_loaded;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_busy
+    assign slot_loaded[slot] = state[slot] != FREE;
+  end
+
+  assign busy = load_pending || (|slot_loaded) || (|turn_valid) || (|turn_load) || (|lane_valid)
+                || (|timing_load);
 
 endmodule

@@ -29,7 +29,9 @@ module snap_ctrl
   output logic                   word_set,
   output logic [10:0]            word_index,
   output logic                   word_last,
-  output logic [1:0]             word_negate
+  output logic [1:0]             word_negate,
+
+  output logic                   busy
 );
 
   // Slot registers, gathered for the turn multiplexers
@@ -394,5 +396,12 @@ module snap_ctrl
   assign word_index  = out_index;
   assign word_last   = out_last;
   assign word_negate = out_negate;
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  assign busy = (|word_full) || (|draining) || (|read_due) || (|ram_write) || (|ram_read)
+                || (|ram_read_q) || issue_valid || access_valid || out_valid;
 
 endmodule

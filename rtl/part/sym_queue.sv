@@ -22,7 +22,9 @@ module sym_queue
   output logic [15:0] sym_i,
   output logic [15:0] sym_q,
   output logic [15:0] sym_index,
-  output logic        sym_last
+  output logic        sym_last,
+
+  output logic        busy
 );
 
   localparam int DEPTH = 8;
@@ -124,5 +126,11 @@ module sym_queue
       sym_last  <= head[40];
     end
   end
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  assign busy = count != 4'd0 || credits != 3'(CREDITS) || sym_valid;
 
 endmodule

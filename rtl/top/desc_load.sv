@@ -42,6 +42,26 @@ module desc_load
   // A descriptor of zero periods carries no packet
   assign accept = desc_valid && (desc_periods != 8'd0);
 
+  // ===========================================================================
+  // Hand-over clock
+  // ===========================================================================
+
+  // The port registers change only in the cycle of a descriptor and in the
+  // cycle after it, when the valid flag clears.
+  logic [PARTITIONS-1:0] sent;
+  logic                  clk_unit;
+
+  clock_gate u_cg_unit (
+    .clk       (clk),
+    .enable    (desc_valid || (|sent)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_unit)
+  );
+
+  // ===========================================================================
+  // Partition port registers
+  // ===========================================================================
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_partition
     logic        load;
     logic        clk_load;
@@ -56,7 +76,7 @@ module desc_load
 
     assign load = accept && (owner == 5'(p));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_unit or negedge rst_n) begin
       if (!rst_n) begin
         part_valid[p] <= 1'b0;
       end else begin
@@ -64,8 +84,10 @@ module desc_load
       end
     end
 
+    assign sent[p] = part_valid[p];
+
     clock_gate u_cg_load (
-      .clk       (clk),
+      .clk       (clk_unit),
       .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (clk_load)

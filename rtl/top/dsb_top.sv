@@ -158,9 +158,38 @@ module dsb_top
   logic [12:0] selected_q;
   logic        residual_valid;
   logic [15:0] residual;
+  logic        loop_clk;
+  logic        loop_wake;
+  logic        loop_active;
+  logic        select_wake;
+  logic        select_busy;
+  logic        meas_busy;
+  logic        update_busy;
+
+  // The loop runs on its own clock, which stops while no pilot result or
+  // update is in flight and no gain row waits. A new result or gain row
+  // starts it directly from its register. The flag resets high, so that the
+  // loop sees clock edges through reset.
+  assign loop_wake = select_wake || gain_valid;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      loop_active <= 1'b1;
+    end else begin
+      loop_active <= loop_wake || select_busy || meas_busy || update_busy;
+    end
+  end
+
+  clock_gate u_loop_gate (
+    .clk       (clk),
+    .enable    (loop_active || loop_wake),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
 
   pilot_select u_pilot_select (
     .clk         (clk),
+    .loop_clk    (loop_clk),
     .rst_n       (rst_n_sync),
     .scan_en     (scan_en),
     .part_valid  (pilot_valid),
@@ -174,22 +203,25 @@ module dsb_top
     .pilot_slot  (selected_slot),
     .pilot_first (selected_first),
     .pilot_i     (selected_i),
-    .pilot_q     (selected_q)
+    .pilot_q     (selected_q),
+    .wake        (select_wake),
+    .busy        (select_busy)
   );
 
   phase_meas u_phase_meas (
-    .clk            (clk),
+    .clk            (loop_clk),
     .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .pilot_valid    (selected_valid),
     .pilot_i        (selected_i),
     .pilot_q        (selected_q),
     .residual_valid (residual_valid),
-    .residual       (residual)
+    .residual       (residual),
+    .busy           (meas_busy)
   );
 
   ls_update u_ls_update (
-    .clk            (clk),
+    .clk            (loop_clk),
     .rst_n          (rst_n_sync),
     .scan_en        (scan_en),
     .pilot_valid    (selected_valid),
@@ -209,7 +241,8 @@ module dsb_top
     .upd_base       (upd_base),
     .upd_step       (upd_step),
     .upd_k1         (upd_k1),
-    .upd_k2         (upd_k2)
+    .upd_k2         (upd_k2),
+    .busy           (update_busy)
   );
 
   // ===========================================================================
@@ -251,7 +284,7 @@ module dsb_top
     .chip_index    (chip_index[0]),
     .cfg_valid     (cfg_valid[0]),
     .cfg_addr      (4'd0),
-    .cfg_data      ({27'd0, cfg_data[0]}),
+    .cfg_data      (cfg_data[0]),
     .desc_valid    (desc_valid[0]),
     .desc_slot     (desc_slot[0]),
     .desc_periods  (desc_periods[0]),
@@ -298,7 +331,7 @@ module dsb_top
     .chip_index    (chip_index[1]),
     .cfg_valid     (cfg_valid[1]),
     .cfg_addr      (4'd0),
-    .cfg_data      ({27'd0, cfg_data[1]}),
+    .cfg_data      (cfg_data[1]),
     .desc_valid    (desc_valid[1]),
     .desc_slot     (desc_slot[1]),
     .desc_periods  (desc_periods[1]),
@@ -345,7 +378,7 @@ module dsb_top
     .chip_index    (chip_index[2]),
     .cfg_valid     (cfg_valid[2]),
     .cfg_addr      (4'd0),
-    .cfg_data      ({27'd0, cfg_data[2]}),
+    .cfg_data      (cfg_data[2]),
     .desc_valid    (desc_valid[2]),
     .desc_slot     (desc_slot[2]),
     .desc_periods  (desc_periods[2]),
@@ -392,7 +425,7 @@ module dsb_top
     .chip_index    (chip_index[3]),
     .cfg_valid     (cfg_valid[3]),
     .cfg_addr      (4'd0),
-    .cfg_data      ({27'd0, cfg_data[3]}),
+    .cfg_data      (cfg_data[3]),
     .desc_valid    (desc_valid[3]),
     .desc_slot     (desc_slot[3]),
     .desc_periods  (desc_periods[3]),

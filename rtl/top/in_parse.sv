@@ -96,6 +96,21 @@ module in_parse
   assign beat_packet     = beat_descriptor || beat_config;
 
   // ===========================================================================
+  // Packet clock
+  // ===========================================================================
+
+  // Packet framing and assembly change only on descriptor and configuration
+  // beats, so their registers share one gate.
+  logic clk_packet;
+
+  clock_gate u_cg_packet (
+    .clk       (clk),
+    .enable    (beat_packet),
+    .scan_en   (scan_en),
+    .gated_clk (clk_packet)
+  );
+
+  // ===========================================================================
   // Packet framing
   // ===========================================================================
 
@@ -110,7 +125,7 @@ module in_parse
   assign same_packet = packet_open && (packet_is_config == beat_config);
   assign word_index  = same_packet ? packet_words : 3'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_packet or negedge rst_n) begin
     if (!rst_n) begin
       packet_open      <= 1'b0;
       packet_is_config <= 1'b0;
@@ -206,7 +221,7 @@ module in_parse
   logic clk_word0;
 
   clock_gate u_cg_word0 (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (descriptor_word[0]),
     .scan_en   (scan_en),
     .gated_clk (clk_word0)
@@ -226,7 +241,7 @@ module in_parse
   logic clk_word1;
 
   clock_gate u_cg_word1 (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (descriptor_word[1]),
     .scan_en   (scan_en),
     .gated_clk (clk_word1)
@@ -241,7 +256,7 @@ module in_parse
   logic clk_word2;
 
   clock_gate u_cg_word2 (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (descriptor_word[2]),
     .scan_en   (scan_en),
     .gated_clk (clk_word2)
@@ -255,7 +270,7 @@ module in_parse
   logic clk_word3;
 
   clock_gate u_cg_word3 (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (descriptor_word[3]),
     .scan_en   (scan_en),
     .gated_clk (clk_word3)
@@ -269,7 +284,7 @@ module in_parse
   logic clk_word4;
 
   clock_gate u_cg_word4 (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (descriptor_word[4]),
     .scan_en   (scan_en),
     .gated_clk (clk_word4)
@@ -291,7 +306,7 @@ module in_parse
 
   assign config_address = beat_config && (word_index == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_packet or negedge rst_n) begin
     if (!rst_n) begin
       target_drift <= 1'b0;
       target_gain  <= 1'b0;
@@ -302,7 +317,7 @@ module in_parse
   end
 
   clock_gate u_cg_target (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (config_address),
     .scan_en   (scan_en),
     .gated_clk (clk_target)
@@ -329,7 +344,7 @@ module in_parse
   end
 
   clock_gate u_cg_drift (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (drift_done),
     .scan_en   (scan_en),
     .gated_clk (clk_drift)
@@ -350,7 +365,7 @@ module in_parse
   assign gain_done     = beat_config && port_last && (word_index == GAIN_LAST) && target_gain;
 
   clock_gate u_cg_gain_low (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (gain_low_word),
     .scan_en   (scan_en),
     .gated_clk (clk_gain_low)
@@ -369,7 +384,7 @@ module in_parse
   end
 
   clock_gate u_cg_gain_row (
-    .clk       (clk),
+    .clk       (clk_packet),
     .enable    (gain_done),
     .scan_en   (scan_en),
     .gated_clk (clk_gain_row)

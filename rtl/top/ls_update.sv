@@ -33,7 +33,9 @@ module ls_update
   output logic [15:0] upd_base      [PARTITIONS],
   output logic [15:0] upd_step      [PARTITIONS],
   output logic [15:0] upd_k1        [PARTITIONS],
-  output logic [15:0] upd_k2        [PARTITIONS]
+  output logic [15:0] upd_k2        [PARTITIONS],
+
+  output logic        busy
 );
 
   localparam int TAG_STAGES = 3;
@@ -553,6 +555,24 @@ module ls_update
     assign upd_k1[p]    = k1;
     assign upd_k2[p]    = k2;
   end
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  logic [TAG_STAGES:1]   tag_busy;
+  logic [PARTITIONS-1:0] update_busy;
+
+  for (genvar t = 1; t <= TAG_STAGES; t++) begin : gen_tag_busy
+    assign tag_busy[t] = tag_valid[t];
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_update_busy
+    assign update_busy[p] = upd_valid[p];
+  end
+
+  assign busy = (|tag_busy) || valid4 || read4 || valid5 || valid6 || valid7 || valid8
+                || write_valid || (|update_busy) || gain_pending;
 
   // ===========================================================================
   // Checks

@@ -29,6 +29,8 @@ module out_merge
   logic                  head_valid [PARTITIONS];
   logic [ENTRY_BITS-1:0] head_data  [PARTITIONS];
   logic [PARTITIONS-1:0] grant;
+  logic [PARTITIONS-1:0] arrived;
+  logic                  merge_clk;
 
   // ===========================================================================
   // Input registers and queues
@@ -67,7 +69,7 @@ module out_merge
       .DEPTH  (CREDITS),
       .BYPASS (1'b0)
     ) u_queue (
-      .clk        (clk),
+      .clk        (merge_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (in_valid),
@@ -76,7 +78,41 @@ module out_merge
       .head_valid (head_valid[p]),
       .head_data  (head_data[p])
     );
+
+    assign arrived[p] = in_valid;
   end
+
+  // ===========================================================================
+  // Merge clock
+  // ===========================================================================
+
+  // Queues and east port run only while a symbol is queued or on the port.
+  // An input register holding a symbol starts the clock directly. The flag
+  // resets high, so that the queues see clock edges through reset.
+  logic [PARTITIONS-1:0] queued;
+  logic                  merge_wake;
+  logic                  merge_active;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_busy
+    assign queued[p] = head_valid[p];
+  end
+
+  assign merge_wake = |arrived;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_active <= 1'b1;
+    end else begin
+      merge_active <= merge_wake || (|queued) || m_axis_tvalid;
+    end
+  end
+
+  clock_gate u_cg_merge (
+    .clk       (clk),
+    .enable    (merge_active || merge_wake),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
 
   // ===========================================================================
   // Round-robin selection, one symbol in any two cycles
@@ -121,7 +157,7 @@ module out_merge
 
   assign global_slot = 5'(next_grant * SLOTS) + 5'(grant_data[51:49]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant    <= 2'd0;
       m_axis_tvalid <= 1'b0;
@@ -132,7 +168,7 @@ module out_merge
   end
 
   clock_gate u_cg_east (
-    .clk       (clk),
+    .clk       (merge_clk),
     .enable    (any_grant),
     .scan_en   (scan_en),
     .gated_clk (clk_east)

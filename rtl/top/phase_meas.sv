@@ -12,7 +12,9 @@ module phase_meas (
   input  logic [12:0] pilot_q,
 
   output logic        residual_valid,
-  output logic [15:0] residual
+  output logic [15:0] residual,
+
+  output logic        busy
 );
 
   localparam int STAGES     = 7;
@@ -132,5 +134,17 @@ module phase_meas (
 
   assign residual_valid = stage_valid[STAGES-1];
   assign residual       = stage_z[STAGES-1];
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  logic [STAGES-1:0] stage_busy;
+
+  for (genvar s = 0; s < STAGES; s++) begin : gen_busy
+    assign stage_busy[s] = stage_valid[s];
+  end
+
+  assign busy = |stage_busy;
 
 endmodule

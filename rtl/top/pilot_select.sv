@@ -6,6 +6,7 @@ module pilot_select
   import dsb_pkg::*;
 (
   input  logic        clk,
+  input  logic        loop_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -25,7 +26,11 @@ module pilot_select
   output logic [4:0]  pilot_slot,
   output logic        pilot_first,
   output logic [12:0] pilot_i,
-  output logic [12:0] pilot_q
+  output logic [12:0] pilot_q,
+
+  // Pilot-loop clock control
+  output logic        wake,
+  output logic        busy
 );
 
   localparam int ENTRY_BITS = 3 + 1 + 13 + 13;
@@ -33,6 +38,7 @@ module pilot_select
   logic                  head_valid [PARTITIONS];
   logic [ENTRY_BITS-1:0] head_data  [PARTITIONS];
   logic [PARTITIONS-1:0] grant;
+  logic [PARTITIONS-1:0] arrived;
 
   // ===========================================================================
   // Input registers and queues
@@ -70,7 +76,7 @@ module pilot_select
       .DEPTH  (CREDITS),
       .BYPASS (1'b1)
     ) u_queue (
-      .clk        (clk),
+      .clk        (loop_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (in_valid),
@@ -79,6 +85,8 @@ module pilot_select
       .head_valid (head_valid[p]),
       .head_data  (head_data[p])
     );
+
+    assign arrived[p] = in_valid;
   end
 
   // ===========================================================================
@@ -115,7 +123,7 @@ module pilot_select
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant  <= 2'd0;
       pilot_valid <= 1'b0;
@@ -132,7 +140,7 @@ module pilot_select
   logic clk_out;
 
   clock_gate u_cg_out (
-    .clk       (clk),
+    .clk       (loop_clk),
     .enable    (any_grant),
     .scan_en   (scan_en),
     .gated_clk (clk_out)
@@ -144,5 +152,18 @@ module pilot_select
     pilot_i     <= grant_data[25:13];
     pilot_q     <= grant_data[12:0];
   end
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+
+  logic [PARTITIONS-1:0] queued;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_busy
+    assign queued[p] = head_valid[p];
+  end
+
+  assign wake = |arrived;
+  assign busy = (|queued) || pilot_valid;
 
 endmodule
