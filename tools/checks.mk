@@ -127,3 +127,30 @@ check-gated-share: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
 	  --part $(CHECK_PART_NETLIST) --top $(CHECK_TOP_NETLIST) --limit $(CHECK_GATED_LIMIT) \
 	  > $(CHECKS_DIR)/gated_share.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/gated_share.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock-gate duty
+# -----------------------------------------------------------------------------
+
+# Flip-flop and gate clock activity of the idle and one-partition runs against
+# full load, from the duty of every clock gate in an RTL run and the gate
+# fan-out of both netlists. The probe binds a counter into every gate, so it
+# runs in Verilator.
+DUTY_CASES := idle one_partition full_load
+DUTY_DIR   := $(CHECKS_DIR)/gate_duty
+
+.PHONY: probe-gate-duty
+
+$(DUTY_DIR)/gate_duty: $(CHECK_MODELS) $(CHECK_RTL) tests/probes/gate_duty.sv
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL --top-module gate_duty -j $(CHECK_THREADS) --Mdir $(@D)/obj -o ../gate_duty $^ \
+	  > $(@D)/build.log 2>&1 || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
+
+$(DUTY_DIR)/%.log: $(DUTY_DIR)/gate_duty
+	$< +case=$* > $@ 2>&1 || { mv $@ $@.failed; echo "gate duty run of $* failed"; exit 1; }
+
+probe-gate-duty: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(foreach name,$(DUTY_CASES),$(DUTY_DIR)/$(name).log)
+	$(PYTHON) tests/probes/gate_duty.py --part $(CHECK_PART_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	  $(foreach name,$(DUTY_CASES),$(DUTY_DIR)/$(name).log) > $(DUTY_DIR)/gate_duty.txt; \
+	  status=$$?; cat $(DUTY_DIR)/gate_duty.txt; exit $$status
