@@ -99,3 +99,14 @@ ci-early: $(PART_DIR)/4_place.def $(SYNTH_TOP)/dsb_top.v
 # -----------------------------------------------------------------------------
 
 ci-checks: checks
+
+# -----------------------------------------------------------------------------
+# Top-level floorplan against the plan (outside CI, in make signoff)
+# -----------------------------------------------------------------------------
+
+.PHONY: check-top-floorplan
+
+check-top-floorplan: $(TOP_DIR)/7_route.def
+	TOP_DB=$(TOP_DIR)/7_route.odb $(LAYPNR) -exit -log $(TOP_DIR)/floorplan_check.log \
+	  scripts/check_top_floorplan.tcl > /dev/null || { grep -E "FAIL" $(TOP_DIR)/floorplan_check.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(TOP_DIR)/floorplan_check.log
