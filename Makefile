@@ -46,3 +46,51 @@ synth-top: $(SYNTH_TOP)/dsb_top.v
 
 clean-part:
 	rm -rf $(SYNTH_PART) $(PART_DIR)
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, runs the sign-off command on the partition and
+# then on the top (whose levels check reads the partition's run), and then the
+# project's own measurements. Every step runs, and the target fails at the end
+# if any of them failed.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_STEPS := signoff-part signoff-top checks check-part check-top-floorplan check-scan check-power check-flat-timing
+
+.PHONY: signoff signoff-part signoff-top $(filter-out signoff-part signoff-top,$(SIGNOFF_STEPS))
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+
+signoff-part: gds-part views-part
+	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/dsb_top.toml -j $(SIGNOFF_JOBS)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# GDS, abstract, timing views, netlist, parasitics and constraints of each
+# level, gathered from the last sign-off runs into one folder.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: gds-part views-part final-top
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/dsb_part $(HANDOFF_DIR)/dsb_top
+	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/views/* $(HANDOFF_DIR)/dsb_part/
+	cp constraints/dsb_part.*.sdc $(HANDOFF_DIR)/dsb_part/
+	cp $(BUILD)/signoff/dsb_part/parasitics/*.spef $(HANDOFF_DIR)/dsb_part/
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/dsb_top/
+	cp constraints/dsb_top.*.sdc $(HANDOFF_DIR)/dsb_top/
+	cp $(BUILD)/signoff/dsb_top/layout/*.v $(BUILD)/signoff/dsb_top/parasitics/*.spef $(HANDOFF_DIR)/dsb_top/
+	ls -l $(HANDOFF_DIR)/*

@@ -1,0 +1,42 @@
+.. ===========================================================================
+.. README.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+=============
+Runs
+=============
+
+1 Table of runs
+===============
+
+Every run of either level is listed below with the last stage it reached.
+WNS and hold are at the slow and fast corners, in the flow's own timing
+unless the stage says sign-off. Overflow is global routing's, and DRC the
+router's count. Area is the standard-cell area without fill and, for the
+top, without the partitions and memories. The records beside this file
+describe each run that decided something.
+
+=====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========
+Level  Run        Change                                      Stage reached    WNS ns   TNS    Hold ns  Overflow  DRC  Area     Record
+=====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========
+part   synth 8    trial synthesis at eight slots              synthesis        --       --     --       --        --   532,650  first_synthesis
+part   synth 6    trial synthesis at six slots                synthesis        --       --     --       --        --   467,816  first_synthesis
+part   place 8    first floorplan, 1758.72 x 880.74 um core   placement        +1.208   0      --       0         --   --       first_synthesis
+part   place 6    outline from the six-slot synthesis         placement        +1.223   0      --       0         --   735,421  first_synthesis
+part   1          tree with a buffer distance                 clock tree       +1.294   0      +0.100   --        --   604,246  dsb_part
+part   2          tree without a buffer distance              clock tree       +1.380   0      +0.100   --        --   --       dsb_part
+part   3          first routed layout                         detailed route   +1.381   0      +0.077   0         0    623,943  dsb_part
+part   4          registered rotation products                detailed route   +1.516   0      +0.050   0         0    611,538  dsb_part
+part   5          hold repair on extracted wires              sign-off         +1.511   0      +0.117   0         0    616,257  dsb_part
+part   6          coarse clock gates, narrow configuration    sign-off slack   +1.421   0      +0.112   0         0    --       dsb_part
+top    1          macro row about the centre line             global route     +0.793   0      +0.101   32,226    --   439,014  dsb_top
+top    2          layer shares 0.25, 0.25 and 0.1             global route     +0.793   0      +0.101   14,914    --   439,014  dsb_top
+top    3          routability-driven placement at 0.5         global route     --       --     --       13,590    --   441,527  dsb_top
+top    4          channel kept clear                          global route     +0.866   0      +0.100   3,892     --   --       dsb_top
+top    5          gain west of the gap, sums east             global route     +0.980   0      +0.100   3,554     --   --       dsb_top
+top    6          gain and sums at the spine's ends           global route     +0.896   0      +0.100   2,715     --   --       dsb_top
+top    7          sums tables beyond the pin corners          detailed route   +0.587   0      +0.069   0         0    470,694  dsb_top
+top    8          reset bypass repaired in capture            detailed route   +0.260   0      --       0         7    --       dsb_top
+top    9          two tracks between pins                     GDS              +0.638   0      +0.036   0         0    473,339  dsb_top
+top    13         partition views from the routed partition   sign-off slack   +0.571   0      +0.039   0         0    478,505  dsb_top
+=====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========
