@@ -57,7 +57,8 @@
       "+case=descriptors",
       "+case=drain_reload",
       "+case=reset_func",
-      "+case=reset_test_mode"
+      "+case=reset_test_mode",
+      "+case=gain_corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,7 @@ Case                 Content
 ``limits``           largest Doppler rate, code drift and packet length, a large first correction
 ``descriptors``      late, duplicate and busy-slot descriptors, gain-table writes during traffic
 ``drain_reload``     a pass that ends right after the final pilots, a slot reloaded after its drain
-``reset_func``       reset in mid-traffic, beats at every edge around the release
+``reset_func``       reset in mid-traffic, beats at every edge around the release, then a second reset and a pass at drift shift 0 whose timing words let single correction bits move a sample fraction
 ``reset_test_mode``  the same in ``test_mode``
 ``gain_corners``     gain rows with random low bits, rows rewritten back to back during a pilot burst, phase products and residual steps on rounding edges, over-long packets
 ===================  ==========================================================

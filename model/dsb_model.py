@@ -387,6 +387,10 @@ class SlotModel:
         if len(values) > 1:
             raise StimulusError(f"drift shift changed while slot {self.packet.slot} was busy")
 
+    def correction(self, pending):
+        """The pending update as the front end adds it."""
+        return pending
+
     def available_chips(self):
         beats = self.epoch.beats()
         return max(0, min(self.packet.chips, beats - 1 - self.packet.first_beat))
@@ -409,7 +413,7 @@ class SlotModel:
 
         for chip in range(chips):
             if chip % PERIOD_CHIPS == UPDATE_CHIP and pending is not None:
-                dphi, dfreq, drate = pending
+                dphi, dfreq, drate = self.correction(pending)
                 phase = wrap(phase + (dphi << 16), 32) & 0xFFFFFFFF
                 frequency = wrap(frequency + (dfreq << 8), 48)
                 rate = wrap(rate + drate, 32)
@@ -503,13 +507,14 @@ class Model:
             SlotModel(epoch, packet, epoch.samples_i, epoch.samples_q).run()
         self.mark_flags()
 
-    def replay(self, packet, rows):
-        """The packet processed again, with the gain rows that rows names in place of the table's."""
+    def replay(self, packet, rows, words=None, slot_model=SlotModel):
+        """The packet processed again, with the gain rows that rows names in place of the
+        table's, descriptor words in place of its own, or another slot model."""
         epoch = self.epochs[packet.epoch]
-        again = Packet(packet.epoch, packet.line, packet.words)
+        again = Packet(packet.epoch, packet.line, packet.words if words is None else words)
         again.first_beat = packet.first_beat
         again.cut = packet.cut
-        SlotModel(epoch, again, epoch.samples_i, epoch.samples_q, rows).run()
+        slot_model(epoch, again, epoch.samples_i, epoch.samples_q, rows).run()
         return again
 
     def last_chip_line(self, epoch, packet):

@@ -15,8 +15,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from capture import Transmission, capture, clipped_share, walsh_codes    # noqa: E402
 from dsb_model import (CHIP_INTERVAL, DRIFT_SHIFT_ADDRESS, FREE_SURE_CYCLES,  # noqa: E402
                        GAIN_ADDRESS, GLOBAL_SLOTS, KIND_CONFIG, KIND_DESCRIPTOR,
-                       SF, SLOTS, Model, StimulusError, descriptor_words, gain_fields,
-                       gain_row, read_hex, rotate, wrap, write_hex)
+                       SF, SLOTS, Model, SlotModel, StimulusError, descriptor_words,
+                       gain_fields, gain_row, read_hex, rotate, wrap, write_hex)
 from gain_table import FIELD_MAX, gain_rows, row_packet                   # noqa: E402
 from stimulus import Stimulus                                             # noqa: E402
 
@@ -157,6 +157,20 @@ class Case:
         for line, word in zip(self.row_lines[row][1:], row_packet(row, value)[1:]):
             self.lines[line] = (self.lines[line] & ~0xFFFFFFFF) | word
         self.model = Model(self.lines)
+
+    def set_timing(self, packet, timing):
+        """Replaces the timing word of the packet's descriptor, its last word."""
+        self.lines[packet.line] = (self.lines[packet.line] & ~0xFFFFFFFF) | (timing & 0x0FFFFFFF)
+
+    def append(self, other):
+        """Appends a case that starts with its own reset, as the epochs after this case's."""
+        epochs = len(self.model.epochs)
+        self.lines = self.lines + other.lines
+        self.model = Model(self.lines)
+        for (epoch, slot, start), transmission in other.sent.items():
+            self.sent[(epoch + epochs, slot, start)] = transmission
+        self.clipped = max(self.clipped, other.clipped)
+        return self
 
     def symbol_errors(self):
         errors = 0
@@ -476,11 +490,11 @@ def reset_case(name, seed, test_mode):
 
 
 def reset_func():
-    return reset_case("reset_func", 808, 0)
+    return reset_case("reset_func", 808, 0).append(edge_case("reset_func", 818, 0))
 
 
 def reset_test_mode():
-    return reset_case("reset_test_mode", 909, 1)
+    return reset_case("reset_test_mode", 909, 1).append(edge_case("reset_test_mode", 919, 1))
 
 
 # =============================================================================
@@ -613,6 +627,134 @@ def gain_corners():
     # row 1 for the phase product of another
     case.set_row(0, step_edge_row(case, STEP_SLOT))
     case.set_row(1, phase_edge_row(case, 1))
+    return case
+
+
+# =============================================================================
+# Correction bits on sample edges
+# =============================================================================
+
+EDGE_PERIODS    = 3
+EDGE_BETA       = 1
+EDGE_GAMMA      = 1
+EDGE_ALPHA      = 1 << 19
+EDGE_ALPHA_STEP = 1 << 8
+EDGE_ALPHA_SPAN = 512
+EDGE_SET_SLOT   = 4
+EDGE_SET_PERIOD = 1
+EDGE_SET_BIT    = 3
+EDGE_RATE_SLOT  = 1
+EDGE_RATE_BIT   = 7
+EDGE_TRIES      = 40
+FRACTION_SHIFT  = 16
+
+
+class FrequencyBitLost(SlotModel):
+    """A front end that loses bit 0 of every frequency correction."""
+
+    def correction(self, pending):
+        dphi, dfreq, drate = pending
+        return dphi, dfreq & ~1, drate
+
+
+class RateBitLost(SlotModel):
+    """A front end that loses one bit of the rate correction in one local slot."""
+
+    def correction(self, pending):
+        dphi, dfreq, drate = pending
+        if self.packet.slot % SLOTS == EDGE_RATE_SLOT:
+            drate = wrap(drate & ~(1 << EDGE_RATE_BIT), 24)
+        return dphi, dfreq, drate
+
+
+def k1_decides(packet, period, bit):
+    """Whether clearing the bit of the period's k1 changes its first data symbol."""
+    if period not in packet.residual_sets:
+        return False
+    base, step, k1, _ = packet.residual_sets[period]
+    if not (k1 >> bit) & 1:
+        return False
+    symbol = packet.symbols[7 * period]
+    phase = wrap(base + (step >> 3) + (k1 & ~(1 << bit)), 16) & 0xFFFF
+    return rotate(*symbol.despread, phase >> 8) != (symbol.value_i, symbol.value_q)
+
+
+def k1_edge_row(case, row):
+    """The row with an alpha that lets one bit of k1 decide a symbol of a local slot."""
+    model = case.model
+    packets = [packet for packet in model.packets if packet.slot % SLOTS == EDGE_SET_SLOT]
+    alpha, beta, gamma = gain_fields(case.row_value(row))
+    for offset in range(EDGE_ALPHA_SPAN):
+        for candidate in (alpha + offset * EDGE_ALPHA_STEP, alpha - (offset + 1) * EDGE_ALPHA_STEP):
+            value = gain_row(candidate, beta, gamma)
+            if 0 < candidate <= FIELD_MAX and any(
+                    k1_decides(model.replay(packet, {row: value}), EDGE_SET_PERIOD, EDGE_SET_BIT)
+                    for packet in packets):
+                return value
+    raise StimulusError(f"{case.name}: no alpha of row {row} lets bit {EDGE_SET_BIT} of k1 decide a symbol")
+
+
+def timing_edge(case, packet, faulty):
+    """A timing word for the packet's descriptor under which the faulty front end
+    gives other symbols, or None. The word moves the offset by less than a
+    thirty-second of a sample, so that at one chip the correct offset sits
+    next to a fraction step that the faulty one has crossed."""
+    model = case.model
+    moved = model.replay(packet, {}, slot_model=faulty)
+    if symbol_values(moved) != symbol_values(packet):
+        return packet.timing & 0x0FFFFFFF
+    chips = sorted(((wrong - right, chip) for chip, (right, wrong) in enumerate(zip(packet.offsets, moved.offsets))
+                    if wrong != right), key=lambda item: (-abs(item[0]), item[1]))
+    for difference, chip in chips[:EDGE_TRIES]:
+        edge = -max(1, difference // 2) if difference > 0 else -difference // 2
+        shift = wrap(edge - packet.offsets[chip], FRACTION_SHIFT)
+        words = packet.words[:4] + [(packet.timing + shift) & 0x0FFFFFFF]
+        right = symbol_values(model.replay(packet, {}, words=words))
+        if right != symbol_values(model.replay(packet, {}, words=words, slot_model=faulty)):
+            return words[4]
+    return None
+
+
+def edge_case(name, seed, test_mode):
+    # A drift shift of 0 turns each unit of F[47:16] into a unit of the
+    # timing offset, so that a lost correction bit far below the phase
+    # resolution moves a sample fraction within a packet. Zero alpha outside
+    # row 1 keeps the carrier phase still, and the smallest beta and gamma
+    # keep the code drift below a tenth of a sample.
+    case = Case(name, seed, test_mode=test_mode, drift_shift=0)
+    case.stream()
+    row = gain_row(0, EDGE_BETA, EDGE_GAMMA)
+    rows = [row, gain_row(EDGE_ALPHA, EDGE_BETA, EDGE_GAMMA)] + [row] * (EDGE_PERIODS - 1)
+    line = case.configure(FIRST_BEAT_LINE, rows)
+    groups = case.reserve_descriptors(GLOBAL_SLOTS, line + 1)
+    start = case.next_index(groups[-1][-1]) + LEAD_BEATS
+    signals = [case.transmission(EDGE_PERIODS, start, case.codes[code], 7.0, frequency=0.0, rate=0.0)
+               for code in range(GLOBAL_SLOTS // 2)]
+    for lines, slot in zip(groups, range(GLOBAL_SLOTS)):
+        errors = dict(case.errors(), frequency_error=0.0, rate_error=0.0)
+        case.load(lines, slot, signals[paired(slot)], **errors)
+    case.build(case.last_chip_line(signals) + TAIL_LINES)
+
+    # Row 1 for bit 3 of k1 in one local slot
+    case.set_row(1, k1_edge_row(case, 1))
+
+    # Timing words for the lost bits of dfreq and drate, each in the slots
+    # that no other search uses
+    found = {FrequencyBitLost: 0, RateBitLost: 0}
+    lost = {FrequencyBitLost: "bit 0 of dfreq", RateBitLost: f"bit {EDGE_RATE_BIT} of drate"}
+    for packet in case.model.packets:
+        local = packet.slot % SLOTS
+        if local == EDGE_SET_SLOT:
+            continue
+        faulty = RateBitLost if local == EDGE_RATE_SLOT else FrequencyBitLost
+        timing = timing_edge(case, packet, faulty)
+        if timing is not None:
+            case.set_timing(packet, timing)
+            found[faulty] += 1
+    case.model = Model(case.lines)
+    for faulty, count in found.items():
+        if not count:
+            raise StimulusError(f"{case.name}: no timing word lets {lost[faulty]} decide a symbol")
     return case
 
 
