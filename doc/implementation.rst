@@ -95,115 +95,91 @@ flip-flops is measured on the netlist by the project's own script.
 6.1 Arrangement
 ---------------
 
-The die is a rectangle of about 1.7:1, long side west to east. The four
+The die is a rectangle of 1.66:1, long side west to east. The four
 partitions sit in a 2 by 2 array. A spine across the middle holds the top's
 logic and its three macros, and a plain channel separates the west and east
 partitions. The regions are listed below in die coordinates (um), with the
-origin at the south-west corner.
+origin at the south-west corner, as built from the six-slot partition.
 
-=============  =================  ===============  =============  ======================
-Region         Lower left         Size             Orientation    Contents
-=============  =================  ===============  =============  ======================
-Die            0, 0               3,000 x 1,762    ..             ring and taps in 50 um
-``u_part0``    50, 50             1,430 x 706      ``R0``         south-west partition
-``u_part1``    1,520, 50          1,430 x 706      ``MY``         south-east partition
-``u_part2``    50, 1,006          1,430 x 706      ``MX``         north-west partition
-``u_part3``    1,520, 1,006       1,430 x 706      ``R180``       north-east partition
-Spine          50, 756            2,900 x 250      ..             top logic and macros
-Channel        1,480, 50          40 x 706         ..             clock, reset and test nets
-=============  =================  ===============  =============  ======================
+=============  ====================  =====================  =============  ===========================
+Region         Lower left            Size                   Orientation    Contents
+=============  ====================  =====================  =============  ===========================
+Die            0, 0                  3,457.44 x 2,079.00    ..             ring and taps in the margin
+``u_part0``    50.40, 52.92          1,658.40 x 831.60      ``R0``         south-west partition
+``u_part1``    1,748.64, 52.92       1,658.40 x 831.60      ``MY``         south-east partition
+``u_part2``    50.40, 1,194.48       1,658.40 x 831.60      ``MX``         north-west partition
+``u_part3``    1,748.64, 1,194.48    1,658.40 x 831.60      ``R180``       north-east partition
+Spine          50.40, 884.52         3,356.64 x 309.96      ..             top logic and macros
+Channel        1,708.80, 52.92       39.84 x 831.60         ..             clock, reset and test nets
+=============  ====================  =====================  =============  ===========================
 
 The orientations put each partition's interface pins and clock pin on its
 spine edge, at the corner nearest the die centre. The north pair is also
-40 um apart, and that gap carries supply straps only. The layout scripts snap
-every edge to the 0.48 um site and 3.78 um row grid, which makes the die
-about 3,001 x 1,769 um, so the coordinates above are those before snapping.
+39.84 um apart, and that gap carries supply straps only. Every edge lies on
+the 0.48 um site and 3.78 um row grid.
 
 6.2 Partition outline
 ---------------------
 
-A partition is sized from about 3,400 scan flip-flops, 13,600 other cells
-and its two snapshot macros, at 52% utilization over its whole outline. The
-partition has no core ring of its own, so cells and macros are counted over
-the full outline. The arithmetic is shown below.
+The first outline was sized from the plan's estimate of about 3,400 scan
+flip-flops and 13,600 other cells at 52% utilization, which gave
+1,430.40 x 706.86 um. The first synthesis found many more cells (run record
+of the trial synthesis), and the outline was sized again from it with six
+slots, as shown below.
 
 =======================================  ================================  ============
 Item                                     Calculation                       Area (um2)
 =======================================  ================================  ============
-Scan flip-flops (``sg13g2_sdfrbp_1``)    3,400 x 16.80 x 3.78              215,900
-Other cells                              13,600 x 11                       149,600
+Cells of the six-slot synthesis          synthesis report                  468,000
+Scan flip-flops instead of plain ones    5,730 flip-flops x about 14.3     82,000
 Snapshot macros                          2 x 416.64 x 191.34               159,440
-Total                                    ..                                524,940
-Outline at 52%                           524,940 / 0.52                    1,009,500
+Total                                    ..                                709,440
+Core at 52%                              709,440 / 0.52                    1,364,300
 =======================================  ================================  ============
 
-The outline's shape follows from the die. With partition width ``W`` and
-height ``H``, the die is ``2 W + 40 + 100`` um wide and ``2 H + 250 + 100``
-um high (section 6.4). Setting that ratio to 1.7 gives ``W = 1.7 H + 227.5``,
-and with ``W H`` = 1,009,500 um2 the solution is ``H`` = 706.6 um and
-``W`` = 1,428.7 um. On the grid the outline is 2,980 sites by 187 rows,
-1,430.40 x 706.86 um, at 51.9% utilization. It is resized after the first
-synthesis.
+A core at 2:1 with that area is about 1,652 x 826 um. On the grid it is
+3,435 sites by 218 rows, 1,648.80 x 824.04 um, inside a margin of ten sites
+and one row, which makes the outline 1,658.40 x 831.60 um. The placed
+partition holds 54% of its core before the clock tree and 57% after routing.
 
 The two snapshot macros lie side by side on the partition edge away from the
-spine, flush with the core and towards the end where the pins are. Together
-with the 10 um between them they take 843 um of the 1,430 um edge. Their pins
-face the correlators (``MX`` in the partition's own frame, since a macro's
-pins are on its own south edge), and a 15 um keep-out surrounds each. The
-471 pins of the partition interface lie on the spine edge on Metal2 and
-Metal4. The clock pin is 20 um from the corner nearest the die centre, the
-reset and test pins lie 30 to 90 um from it, and the signal pins 90 to
-850 um from it.
+spine, flush with the core and towards the end where the pins are. Their
+pins face the correlators (``MX`` in the partition's own frame, since a
+macro's pins are on its own south edge), and a keep-out surrounds each. The
+pins of the partition interface lie on the spine edge on Metal2 and Metal4.
+The clock pin is 20 um from the corner nearest the die centre, with the reset
+and test pins beside it and the signal pins beyond.
 
 6.3 Spine
 ---------
 
-The three 64x64 macros lie in one row along the middle of the spine, with
-their pins facing south to the least-squares logic. Bands of logic lie
-between the row and each spine edge, so that no macro pin edge or back faces
-a partition. The review of the plan set the bands at 60 um or more, which
-gives a spine of at least 64.36 + 2 x 60 = 184.4 um. The top's own logic sets
-the rest, as shown below.
+The spine was first planned at 250 um from the top's estimate of 13,000
+cells at 52% in two bands beside a row of the three macros. The top's logic
+came to about 19,000 placed cells, which filled that spine to 65.7% before
+the scan flip-flops and the clock tree, so the spine is 309.96 um (82 rows).
+The top's cells take 53% of the spine's and channel's rows after routing.
 
-=========================================  ====================================  ==========
-Item                                       Calculation                           Value
-=========================================  ====================================  ==========
-Mean cell area (partition estimate)        365,500 um2 / 17,000                  21.5 um2
-Top's cells                                13,000 x 21.5                         279,500 um2
-Band area at 52%                           279,500 / 0.52                        537,500 um2
-Band height, both bands                    537,500 / 2,900                       185.3 um
-Each band                                  185.3 / 2                             92.7 um
-Spine height                               64.36 + 185.3                         250 um
-=========================================  ====================================  ==========
+The three 64x64 macros could not stay in one row across the middle of the
+spine. Over a macro only TopMetal1 runs north and south, so the nets between
+the two bands crossed the row over the macros wherever they stood, and
+global routing overflowed (run record of the top level, runs 1 to 6). The
+macros are placed as listed below.
 
-With the spine at 250 um each band is 92.8 um high, 32.8 um above the
-60 um minimum, so the bands are
-set by area and not by the minimum. On the row grid the spine is 249.48 um
-high, with bands of 90.72 um to the south and 94.40 um to the north.
+==============  ======================  =============  ==========================================
+Macro           Lower left (um)         Orientation    Position
+==============  ======================  =============  ==========================================
+``ls_gain``     60.42, 1,005.48         ``R0``         across the middle of the spine's west end
+``ls_sums0``    2,612.58, 894.52        ``MX``         east end, south half, pins facing north
+``ls_sums1``    2,612.58, 1,120.12      ``R0``         east end, north half, pins facing south
+==============  ======================  =============  ==========================================
 
-A gap in the row carries the north partitions' interface nets to the south
-band on Metal2 and Metal4. A single 60 um gap cannot sit on the centre line,
-because two macros and half the gap need 2 x 784.48 + 30 = 1,599 um on one
-side of a 1,450 um half spine. The gain table and one sums table therefore
-lie at the spine's west end, 10 um apart, and the 60 um gap follows them, at
-about x = 1,629 to 1,689 um. The other sums table lies east of the gap, so the
-row runs from the spine's west end to about x = 2,474 um and leaves 477 um at
-the east end. A 10 um keep-out surrounds each macro, and the west pins stay
-clear of the row.
-
-The gap lies inside the north-east partition's signal pin group (x = 1,610 to
-2,370 um) and 240 um east of the north-west group, whose east end is at
-x = 1,390 um. It has 125 tracks on each of Metal2 and Metal4, 250 in all.
-The north partitions' pilot results and credits need 64 of them and their
-updates 135 each. If each north partition's update registers sit north of
-the gap and take the update result as one shared bus, about 200 nets cross
-it. If they sit south of it, 334 nets cross, which the gap cannot carry. The
-top's global route (planned) checks this.
-
-``pilot_select``, ``phase_meas`` and ``ls_update`` sit in the south band at
-the centre, between the four pin groups. ``in_parse`` and ``desc_load`` sit at
-the spine's west end beside the west pins, and ``out_merge`` at its east end
-beside the east pins.
+The two sums tables stand beyond the east partitions' pin corners, which
+span x = 859 to 2,598 um, with their pins facing the 161 um band between
+them. No macro stands between the pin corners, so the north partitions'
+nets reach the south band directly, and no macro pin edge faces a
+partition. The sums tables' backs face the east partitions' edges where
+those carry no pins. The channel is kept clear of logic above a 40 um pocket
+for the port buffers.
 
 6.4 Die
 -------
@@ -211,16 +187,16 @@ beside the east pins.
 The die is built up from the partitions, the spine, the channel and the
 ring margin, as shown below.
 
-=========  =====================================  ==========
-Axis       Sum                                    Size (um)
-=========  =====================================  ==========
-Width      50 + 1,430 + 40 + 1,430 + 50           3,000
-Height     50 + 706 + 250 + 706 + 50              1,762
-=========  =====================================  ==========
+=========  ===========================================  ==========
+Axis       Sum                                          Size (um)
+=========  ===========================================  ==========
+Width      50.40 + 1,658.40 + 39.84 + 1,658.40 + 50.40  3,457.44
+Height     52.92 + 831.60 + 309.96 + 831.60 + 52.92     2,079.00
+=========  ===========================================  ==========
 
-The ratio is 1.70. The 50 um margin holds the core ring and its taps. The
-channel is 40 um wide, the largest plain channel that the statement of work
-allows, and carries the 36 south-edge nets up to the spine.
+The ratio is 1.66. The margin holds the core ring and its taps. The channel
+is 39.84 um wide, just under the largest plain channel that the statement of
+work allows, and carries the south-edge nets up to the spine.
 
 6.5 Pins
 --------
