@@ -99,7 +99,7 @@ proc strip_port_tree {port} {
   return $roots
 }
 
-# Buffers and inverters of the tree behind a port, with their output nets
+# Buffers and inverters of the tree behind a port
 proc port_tree {port} {
   set level [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set cells {}
