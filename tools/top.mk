@@ -14,6 +14,7 @@ PART_VIEWS   ?= $(CURDIR)/$(PART_DIR)/views
 PART_GDS     ?= $(CURDIR)/$(PART_DIR)/final.gds
 PART_LEF     ?= $(PART_VIEWS)/dsb_part.lef
 PART_LIBS    ?= $(foreach corner,slow typ fast,$(PART_VIEWS)/dsb_part_$(corner).lib)
+TOP_VIEWS    := $(foreach corner,slow typ fast,$(TOP_DIR)/views/dsb_top_$(corner).lib) $(TOP_DIR)/views/dsb_top.lef
 
 # Six threads on cores of their own, so that a partition run beside it
 # keeps its pace.
@@ -30,7 +31,7 @@ export PART_GDS
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan-top place-top cts-top groute-top route-top final-top early-top slack-top picture-top
+.PHONY: floorplan-top place-top cts-top groute-top route-top final-top views-top early-top slack-top picture-top
 
 floorplan-top: $(TOP_DIR)/3_grid.odb
 place-top:     $(TOP_DIR)/4_place.def
@@ -38,6 +39,7 @@ cts-top:       $(TOP_DIR)/5_cts.odb
 groute-top:    $(TOP_DIR)/6_groute.odb
 route-top:     $(TOP_DIR)/7_route.def
 final-top:     $(TOP_DIR)/final.gds
+views-top:     $(TOP_VIEWS)
 early-top:     $(TOP_DIR)/early.done
 slack-top:     $(TOP_DIR)/slack.done
 picture-top:   doc/layout.png
@@ -87,9 +89,25 @@ $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/stamps/groute.sha $(TOP_DIR)/5_cts.odb
 $(TOP_DIR)/7_route.def: $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/6_groute.odb
 	$(call TOP_STAGE,route)
 
-# The partition's GDS joins the merge once it is written.
+# The partition's GDS joins the merge once it is written. The netlist and
+# DEF are written with it.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/final.sha $(TOP_DIR)/7_route.def
 	$(call TOP_STAGE,final)
+
+$(TOP_DIR)/final.v $(TOP_DIR)/final.def: $(TOP_DIR)/final.gds
+	test -f $@
+
+# The abstract and one timing view a corner, each in a session of its own
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/views.sha,\
+  $(TOP_DIR)/stamps/route.sha flow/top/views.tcl,))
+
+$(TOP_DIR)/views/dsb_top_%.lib: $(TOP_DIR)/stamps/views.sha $(TOP_DIR)/7_route.def
+	CORNER=$* THREADS=$(TOP_THREADS) taskset -c $(TOP_CORES) $(LAYPNR) -threads $(TOP_THREADS) -exit \
+	  -log $(TOP_DIR)/logs/views_$*.log flow/top/views.tcl > /dev/null \
+	  || { tail -30 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+
+$(TOP_DIR)/views/dsb_top.lef: $(TOP_DIR)/views/dsb_top_slow.lib
+	test -f $@
 
 # -----------------------------------------------------------------------------
 # Checks and picture
@@ -108,11 +126,9 @@ $(TOP_DIR)/slack.done: $(TOP_DIR)/stamps/slack.sha $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/dsb_top.toml --only slack,electrical --out $(BUILD)/signoff/dsb_top_slack
 	touch $@
 
-# openroad draws the picture, since laypnr draws none; it reads the last
-# DEF written.
-TOP_PICTURE_DEF = $(lastword $(wildcard $(TOP_DIR)/4_place.def $(TOP_DIR)/7_route.def))
-
-doc/layout.png: flow/top/picture.tcl $(TOP_PICTURE_DEF)
-	LAYOUT_DEF=$(TOP_PICTURE_DEF) LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+# KLayout draws the picture from the merged GDS, which holds the
+# partitions' routed layout as well as the top's.
+doc/layout.png: flow/top/picture.py $(TOP_DIR)/final.gds
+	taskset -c $(TOP_CORES) $(KLAYOUT) -zz -r flow/top/picture.py \
+	  -rd gds=$(TOP_DIR)/final.gds -rd image=$@ -rd picture_width=800 \
+	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
