@@ -15,10 +15,14 @@ These runs take ``dsb_top`` from the floorplan to a routed and merged GDS at
 two partitions and the 310 um spine up, in a 50 um ring margin. The scripts
 are ``flow/top/`` and the targets ``place-top`` to ``final-top``.
 
-Each run was made on the top netlist of the same RTL. The first run used the
-partition's views from its placed database, whose clock pin has no insertion
-delay. From the sixth run on, the views came from the routed partition, with
-an insertion delay of 1.45 to 1.94 ns at the slow corner.
+Runs 1 to 13 were made on the top netlist of one RTL. The first run used
+the partition's views from its placed database, whose clock pin has no
+insertion delay. From the sixth run on, the views came from the routed
+partition, with an insertion delay of 1.45 to 1.94 ns at the slow corner.
+From run 14 on, the RTL has coarse clock gates in each partition's core and
+in the top's pilot loop and merge, and a 5-bit configuration bus, and the
+views come from the partition's routed run 6 on that RTL, with an insertion
+delay of 1.40 to 1.96 ns at the slow corner.
 
 2 Results
 =========
@@ -28,7 +32,7 @@ stage that it reached. Slacks are the flow's own at the slow and fast
 corners: after the clock tree on estimated wires for the runs that stopped
 at global route, on extracted wires for the routed ones. Overflow is global
 routing's total and DRC the router's count. Area is that of the top's own
-cells at placement (runs 1 to 6) or after routing (runs 7 to 9), without
+cells at placement (runs 1 to 6) or after routing (from run 7 on), without
 the partitions, the macros and fill. Utilization is that area over the
 spine's and channel's rows, 903,208 um2 in runs 1 to 3 and 897,602 um2 from
 run 7 on. A dash marks a figure that the run did not record.
@@ -49,6 +53,11 @@ Run  Change                               Stage reached   WNS     TNS  Hold    O
 11   test ports' trees at a slew margin   GDS             +0.842  0    +0.103  1         0    --       --
 12   their case analysis lifted           GDS             +0.544  0    +0.088  0         0    --       --
 13   partition's new views                GDS             +0.850  0    +0.072  0         0    478,505  53.3%
+14   clock gates, memory hold margin      GDS             +0.806  0    +0.131  3         0    483,191  53.8%
+15   repair slew bound of 0.8 ns          GDS             +0.888  0    +0.127  0         0    --       --
+16   capacitance margin of 20%            GDS             +0.757  0    +0.135  0         0    --       --
+17   repair slew bound of 1.0 ns          GDS             +0.814  0    +0.132  --        0    --       --
+18   buffers at the memory outputs        GDS             +0.798  0    +0.129  0         0    489,877  54.6%
 ===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
 
 Sign-off's slack and electrical checks, on extracted wires at three
@@ -67,6 +76,14 @@ Run  Setup (func, slow)           Hold (fast)                Verdict
 12   --                           --                         no result: the partition's LEF changed
                                                              under the run
 13   +0.571 ns                    +0.039 ns                  66 slack and 28 electrical items pass
+14   +0.186 ns                    +0.125 ns                  slack, electrical and clocks pass
+15   +0.857 ns                    +0.110 ns                  capacitance fails at 2 gain-table outputs,
+                                                             68.15 fF against 64
+16   +0.667 ns                    +0.109 ns                  capacitance fails at a gain-table output,
+                                                             74.11 fF against 64
+17   +0.711 ns                    +0.134 ns                  capacitance fails at a gain-table output,
+                                                             64.04 fF against 64
+18   +0.683 ns                    +0.128 ns                  66 slack and 28 electrical items pass
 ===  ===========================  =========================  ==========================================
 
 3 Diagnosis
@@ -126,24 +143,54 @@ could not order: the partition's LEF had been written again during the run.
 states antenna values for its pins. The partition's clock insertion delay
 is 1.47 to 1.98 ns at the slow corner.
 
+**Run 14.** The new RTL and the partition's views of its run 6. Hold into
+the sums tables' data inputs had read 0.1 ns thinner at sign-off than in
+the flow, so the tree and global-route stages now repair hold with 0.15 ns
+of uncertainty at the memories' clock pins, in place of the clock's 0.05.
+Sign-off's hold at those inputs rose from +0.039 to +0.19 ns. Setup,
+however, fell to +0.186 ns at sign-off, against +0.90 ns in the flow, on a
+path from ``u_ls_update.first5`` to the gain table's address. Repair had
+left it with two ``inv_1`` cells driving 200 fF each, at slews of 1.3 ns,
+below the cells' limit, which sign-off's extraction at the slow corner
+stretched by 0.7 ns.
+
+**Runs 15 to 17.** A slew bound of 0.8 ns on every net in the repairs
+after the tree and at global route took sign-off's setup to +0.857 ns. Two
+gain-table outputs then broke their capacitance limit of 64 fF, since the
+repair buffer on each stood 250 um from its pin, and the routed wire held
+twice the capacitance that global routing had estimated. A capacitance
+margin of 20% and a bound of 1.0 ns moved the fault between outputs but
+did not clear it.
+
+**Run 18.** The global-route stage now moves each buffer that a memory
+output drives alone to the pin, and legalization takes it just out of the
+macro's halo: 30 buffers moved. The largest load on a memory output fell
+from 58 to 40 fF in the flow's extraction. Sign-off's slack and
+electrical checks pass in every mode and at every corner.
+
 4 Clock tree and scan
 =====================
 
 The tree builder balances the partitions' clock pins against the top's
-registers by the insertion delay of the partition's views. In run 13 the
-four partition clock pins are reached 0.22 to 0.23 ns after the clock port
-at the slow corner, from one branch, and the top's registers up to 2.08 ns
-after it, so that the partitions' registers (1.69 to 2.21 ns) and the
-top's meet. The tree has 1,195 buffers and inverters at a fanout of at most
-8, and the largest slew at a register clock pin is 99 ps at the slow
-corner. The tree builder puts the root at the clock pin on the south edge
+registers by the insertion delay of the partition's views. In run 18 the
+four partition clock pins are reached 0.27 ns after the clock port at the
+slow corner, from one branch, and the top's registers 0.58 to 2.35 ns after
+it, so that the partitions' registers (1.67 to 2.23 ns) and the top's
+meet. The clock gates near the root add levels, so that a register lies 4
+to 17 cells from the port. The tree has 1,249 buffers and inverters at a
+fanout of at most 8, and the largest slew at a register clock pin is 96 ps
+at the slow corner. The tree builder puts the root at the clock pin on the south edge
 and runs the trunk up the channel. A root buffer placed by hand at the
 spine's centre, with the tree built below it alone, left the nets behind
 the clock gates without a tree (slews of 10 ns) and was dropped.
 
 Each of the 16 chains leaves its partition through a lockup latch and then
-passes 297 of the top's 4,753 scan flip-flops (298 in chain 15) to its
-scan output, with no inversion. A trace of the routed database through the
+passes 297 of the top's 4,756 scan flip-flops (298 in chains 3, 7, 11 and
+15) to its scan output, with no inversion. From run 14 on, the latch's nets
+are named ``scan_lockup_q_N`` and ``scan_lockup_high_N``, apart from the
+cells ``scan_lockup_N`` and ``scan_lockup_tie_N``. Verilog allows no net
+and cell of one name, and extraction had found no pins on those nets. The
+final stage now stops on any such pair. A trace of the routed database through the
 repair buffers confirmed each chain, and none ends on the reset
 synchronizer's first stage.
 

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/dsb_top/dsb_top.v"
-def   = "build/dsb_top/7_route.def"
+def   = "build/dsb_top/final.def"
 gds   = "build/dsb_top/final.gds"
 
 # Modes, each set by case analysis on the test ports

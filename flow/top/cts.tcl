@@ -37,15 +37,29 @@ foreach cell [get_cells -filter "ref_name == dsb_part" *] {
 # Repair
 # -----------------------------------------------------------------------------
 
+# Hold into the memories' data inputs reads about 0.1 ns thinner at
+# sign-off than here, so hold is repaired with 0.15 ns of uncertainty at
+# their clock pins, in place of the clock's 0.05.
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *] \
+  -filter "name == A_CLK"]
+
 # The scan enable and the test mode are constant in every mode, so no slew
 # reaches their trees while the case analysis holds: they are repaired with
 # it lifted. The margin keeps these long trees and the reset tree clear of
 # the slew limit once extracted.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20
+
+# Long nets along the spine were left with slews of 1.3 ns, under the
+# cells' limit, which sign-off's extraction at the slow corner turned into
+# 0.7 ns less setup slack than here. Repair holds every net to 1.0 ns, and
+# keeps a fifth of each capacitance limit in hand for that extraction too.
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 read_sdc constraints/dsb_top.func.sdc
 repair_timing -setup -setup_margin 0.05
+set_clock_uncertainty -hold 0.15 $memory_clocks
 repair_timing -hold -hold_margin 0.15
+unset_clock_uncertainty -hold $memory_clocks
 
 # The reset bypass of test mode, from the rst_n pin through the reset tree,
 # is timed only with test_mode at 1.

@@ -1,8 +1,41 @@
 # =============================================================================
-# final.tcl : dsb_top GDS merged with the partition and memories
+# final.tcl : dsb_top netlist, DEF and GDS merged with the partition
 # =============================================================================
 
 read_db $::env(TOP_DIR)/7_route.odb
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Names
+# -----------------------------------------------------------------------------
+
+# Verilog allows no net and instance of one name, and extraction then
+# loses the net's pins.
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] nets share an instance's name, such as [lindex $clashes 0]"
+}
+
+# -----------------------------------------------------------------------------
+# Netlist and DEF
+# -----------------------------------------------------------------------------
+
+write_verilog $::env(TOP_DIR)/final.v
+write_def     $::env(TOP_DIR)/final.def
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
 
 # The partition's layout joins the merge once it is written; until then its
 # cell stays empty in the GDS. The memories' own GDS holds some bit-cell

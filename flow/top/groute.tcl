@@ -78,17 +78,55 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# The test ports' trees with their case analysis lifted, as after the tree
+# The memories' clock pins with more hold uncertainty, as after the tree
+set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *] \
+  -filter "name == A_CLK"]
+
+# The test ports' trees with their case analysis lifted and the slew bound
+# on every net, as after the tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 read_sdc constraints/dsb_top.func.sdc
 repair_timing -setup -setup_margin 0.05
+set_clock_uncertainty -hold 0.15 $memory_clocks
 repair_timing -hold -hold_margin 0.15
+unset_clock_uncertainty -hold $memory_clocks
 
 # The reset bypass of test mode, as after the tree
 read_sdc constraints/dsb_top.capture.sdc
 repair_timing -setup -setup_margin 0.05
 read_sdc constraints/dsb_top.func.sdc
+
+# Memory outputs
+# A repair buffer on a memory output stood 250 um from its pin, and the
+# routed wire broke the pin's capacitance limit of 64 fF. A buffer that a
+# memory output drives alone goes to the pin, and legalization takes it
+# out of the halo.
+set moved 0
+foreach memory [$block getInsts] {
+  if {[[$memory getMaster] getName] ne "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    continue
+  }
+  set box [$memory getBBox]
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if {$buffer ne $memory && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        set pin [$iterm getBBox]
+        set height [[$buffer getMaster] getHeight]
+        set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $height : [$box yMax]}]
+        $buffer setLocation [$pin xMin] $y
+        incr moved
+      }
+    }
+  }
+}
+puts "buffers moved to memory outputs: $moved"
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -116,14 +116,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   # Lockup latch, open while the clock is low, beside the partition's pin.
   # It hands the partition's last bit to the top's first flip-flop half a
   # cycle later, so that the two clock arrivals may differ by up to that.
+  # Its nets take names apart from the cells', which Verilog requires.
   set latch   [odb::dbInst_create $block $lockup_latch scan_lockup_$chain]
   set tie     [odb::dbInst_create $block $tie_high scan_lockup_tie_$chain]
-  set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+  set tie_net [odb::dbNet_create $block scan_lockup_high_$chain]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$part_inst findITerm clk] getNet]
   [$latch findITerm D] connect $part_net
-  set net [odb::dbNet_create $block scan_lockup_$chain]
+  set net [odb::dbNet_create $block scan_lockup_q_$chain]
   [$latch findITerm Q] connect $net
   set pin_x [[$part_pin getBBox] xMin]
   set pin_y [expr {$south ? [$part_box yMax] : [$part_box yMin] - [$lockup_latch getHeight]}]
