@@ -22,7 +22,6 @@ OPENROAD        ?= openroad
 # named as prerequisites: the flow's own rules would then rerun its stages.
 MEASURE_INPUTS  := $(MEASURE_DIR)/inputs
 PART_FINAL_V    := $(MEASURE_INPUTS)/dsb_part.v
-PART_FINAL_DEF  := $(MEASURE_INPUTS)/dsb_part.def
 TOP_LAYOUT_DEF  := $(MEASURE_INPUTS)/dsb_top.def
 MEASURE_PART_LEF := $(MEASURE_INPUTS)/dsb_part.lef
 TOP_LAYOUT_FROM ?= $(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/7_route.def $(TOP_DIR)/4_place.def))
@@ -37,6 +36,7 @@ SCAN_EXPECT     ?=
 POWER_IDLE_PCT  ?= 15
 POWER_ONE_PCT   ?= 40
 POWER_CORNER    ?= typ
+POWER_ANNOTATED ?= 95
 SKEW_LIMIT_NS   ?= 0.7
 
 MEASURE_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -67,7 +67,6 @@ $(1): measure-force
 endef
 
 $(eval $(call snapshot,$(PART_FINAL_V),$(PART_DIR)/final.v))
-$(eval $(call snapshot,$(PART_FINAL_DEF),$(PART_DIR)/final.def))
 $(eval $(call snapshot,$(MEASURE_PART_LEF),$(PART_DIR)/views/dsb_part.lef))
 $(eval $(call snapshot,$(TOP_LAYOUT_DEF),$(TOP_LAYOUT_FROM)))
 
@@ -121,44 +120,57 @@ check-scan: check-scan-part check-scan-top
 # Power ratios
 # -----------------------------------------------------------------------------
 
-# The top's bench runs with the partition as its final netlist, and the
-# activity of u_part0 is measured on the partition's layout. The top's own
-# cells are left out until the top has a netlist of its own.
-POWER_DIR    := $(MEASURE_DIR)/power_part
-POWER_CASES  := full_load one_partition idle
-POWER_SCOPE  := dsb_tb.dut.u_part0
-POWER_RTL    := $(COMMON_RTL) $(TOP_RTL)
-POWER_BENCH  := tb/dsb_tb.sv
+# The whole block is measured flat: the top's routed netlist with the
+# partition's routed netlist under each of its four instances, in one bench
+# run per workload. Each run records from its first chip beat to its end.
+POWER_DIR        := $(BUILD)/power_flat
+POWER_INPUTS     := $(POWER_DIR)/inputs
+POWER_CASES      := full_load one_partition idle
+POWER_SCOPE      := TOP/dsb_tb/dut
+POWER_INSTANCES  := u_part0 u_part1 u_part2 u_part3
+POWER_BENCH      := rtl/common/dsb_pkg.sv tb/dsb_tb.sv
+POWER_PART_V     := $(POWER_INPUTS)/dsb_part.v
+POWER_TOP_V      := $(POWER_INPUTS)/dsb_top.v
+POWER_PART_SPEF  := $(POWER_INPUTS)/dsb_part.spef
+POWER_TOP_SPEF   := $(POWER_INPUTS)/dsb_top.spef
+
+# The top's extraction from its last sign-off run, full or partial
+POWER_SPEF_DIR   ?= $(firstword $(wildcard $(BUILD)/signoff/dsb_top_full/parasitics $(BUILD)/signoff/dsb_top/parasitics $(BUILD)/signoff/dsb_top_slack/parasitics))
+
+$(eval $(call snapshot,$(POWER_PART_V),$(PART_DIR)/final.v))
+$(eval $(call snapshot,$(POWER_TOP_V),$(TOP_DIR)/final.v))
+$(eval $(call snapshot,$(POWER_PART_SPEF),$(PART_SPEF_DIR)/typ_1p20V_25C.spef))
+$(eval $(call snapshot,$(POWER_TOP_SPEF),$(POWER_SPEF_DIR)/typ_1p20V_25C.spef))
 
 # Names that start with an underscore, as synthesis gives most nets, are
 # traced only on request.
-$(POWER_DIR)/bench.bin: $(MEASURE_CELLS) $(PART_FINAL_V) $(POWER_RTL) $(POWER_BENCH) scripts/measure_power.cpp
+$(POWER_DIR)/bench.bin: $(MEASURE_CELLS) $(POWER_PART_V) $(POWER_TOP_V) $(POWER_BENCH) \
+  scripts/measure_power.cpp scripts/measure_power.vlt
 	rm -rf $(POWER_DIR)/obj
 	mkdir -p $(POWER_DIR)
 	$(MEASURE_VERILATOR) --cc --exe --build --trace --trace-underscore --top-module dsb_tb \
-	  --Mdir $(POWER_DIR)/obj -o ../bench.bin scripts/measure_power.cpp \
-	  $(MEASURE_CELLS) $(MEASURE_MEMORIES) $(PART_FINAL_V) $(POWER_RTL) $(POWER_BENCH) \
+	  --Mdir $(POWER_DIR)/obj -o ../bench.bin scripts/measure_power.vlt scripts/measure_power.cpp \
+	  $(MEASURE_CELLS) $(MEASURE_MEMORIES) $(POWER_PART_V) $(POWER_TOP_V) $(POWER_BENCH) \
 	  > $(POWER_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(POWER_DIR)/build.log; exit 1; }
 
-$(POWER_DIR)/%.window.vcd: $(POWER_DIR)/bench.bin
-	$(MEASURE_RUN) $(POWER_DIR)/bench.bin +case=$* +period_ns=8.695 +vcd=$(POWER_DIR)/$*.vcd \
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/bench.bin
+	$(MEASURE_RUN) $(POWER_DIR)/bench.bin +case=$* +period_ns=8.695 +vcd=$@.part \
 	  > $(POWER_DIR)/$*.log 2>&1; status=$$?; grep -q '^BENCH PASS' $(POWER_DIR)/$*.log && [ $$status -eq 0 ] \
 	  || { tail -5 $(POWER_DIR)/$*.log; echo "power: bench run of $* failed"; exit 1; }
-	$(PYTHON) scripts/measure_power.py window $(POWER_DIR)/$*.vcd $@ --scope $(POWER_SCOPE) --marker chip_valid
-	rm -f $(POWER_DIR)/$*.vcd
+	mv $@.part $@
 
-$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.window.vcd scripts/measure_power.tcl $(PART_FINAL_DEF)
-	LAYOUT_DEF=$(PART_FINAL_DEF) ACTIVITY=$< SCOPE=$(subst .,/,$(POWER_SCOPE)) CORNER=$(POWER_CORNER) \
-	  SPEF=$(wildcard $(PART_SPEF_DIR)/$(POWER_CORNER)_*.spef) SDC=constraints/dsb_part.func.sdc \
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.vcd scripts/measure_power.tcl $(POWER_TOP_SPEF) $(POWER_PART_SPEF)
+	TOP_NETLIST=$(POWER_TOP_V) PART_NETLIST=$(POWER_PART_V) ACTIVITY=$< SCOPE=$(POWER_SCOPE) \
+	  TOP_SPEF=$(POWER_TOP_SPEF) PART_SPEF=$(POWER_PART_SPEF) PART_INSTANCES="$(POWER_INSTANCES)" \
+	  CORNER=$(POWER_CORNER) SDC=constraints/dsb_top.func.sdc \
 	  $(MEASURE_RUN) $(OPENROAD) -exit -no_init -threads $(MEASURE_THREADS) scripts/measure_power.tcl \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
 check-power: $(foreach name,$(POWER_CASES),$(POWER_DIR)/$(name).power.rpt)
-	@echo "power: partition level, u_part0 of the top's bench"
-	$(PYTHON) scripts/measure_power.py ratios --reference full_load \
+	$(PYTHON) scripts/measure_power.py --reference full_load \
 	  $(foreach name,$(POWER_CASES),--report $(name)=$(POWER_DIR)/$(name).power.rpt) \
-	  --limit idle=$(POWER_IDLE_PCT) --limit one_partition=$(POWER_ONE_PCT) \
+	  --limit idle=$(POWER_IDLE_PCT) --limit one_partition=$(POWER_ONE_PCT) --annotated $(POWER_ANNOTATED) \
 	  > $(POWER_DIR)/result.txt; status=$$?; cat $(POWER_DIR)/result.txt; exit $$status
 
 # -----------------------------------------------------------------------------
