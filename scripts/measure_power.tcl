@@ -1,8 +1,10 @@
 # =============================================================================
-# measure_power.tcl : partition power from one workload's activity
+# measure_power.tcl : flat block power from one workload's activity
 # =============================================================================
 
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set platform $::env(PLATFORM_DIR)
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
@@ -10,21 +12,49 @@ set views {
 }
 lassign [dict get $views $::env(CORNER)] cell_view memory_view
 
-read_liberty $::env(PLATFORM_DIR)/lib/$cell_view.lib
-read_liberty $kit/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$memory_view.lib
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-read_lef $kit/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_def $::env(LAYOUT_DEF)
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
 
-read_sdc $::env(SDC)
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  puts "power: no parasitics, wires are estimated by placement"
-  estimate_parasitics -placement
+read_liberty $platform/lib/$cell_view.lib
+foreach memory $memories {
+  read_liberty $kit/lib/${memory}_$memory_view.lib
 }
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach memory $memories {
+  read_lef $kit/lef/$memory.lef
+}
+
+# -----------------------------------------------------------------------------
+# Flat design
+# -----------------------------------------------------------------------------
+
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+
+# The hierarchy is kept, so that each partition instance takes the
+# partition's own extraction below it.
+link_design -hier dsb_top
+read_sdc $::env(SDC)
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+foreach instance $::env(PART_INSTANCES) {
+  read_spef -path $instance $::env(PART_SPEF)
+}
+
+# -----------------------------------------------------------------------------
+# Activity and power
+# -----------------------------------------------------------------------------
 
 read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
 report_activity_annotation
-report_power
+report_power -digits 4
+
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+puts "power: [llength $macros] memories"
+report_power -instances $macros
