@@ -27,8 +27,8 @@ MEASURE_PART_LEF := $(MEASURE_INPUTS)/dsb_part.lef
 TOP_LAYOUT_FROM ?= $(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/7_route.def $(TOP_DIR)/4_place.def))
 
 # Parasitics from the last full sign-off run of each level
-PART_SPEF_DIR   ?= $(BUILD)/signoff/dsb_part_full/parasitics
-TOP_SPEF_DIR    ?= $(firstword $(wildcard $(BUILD)/signoff/dsb_top_full/parasitics $(BUILD)/signoff/dsb_top_slack/parasitics))
+PART_SPEF_DIR   ?= $(BUILD)/signoff/dsb_part/parasitics
+TOP_SPEF_DIR    ?= $(BUILD)/signoff/dsb_top/parasitics
 
 # Targets
 SCAN_PERIOD_NS  ?= 40
@@ -135,7 +135,7 @@ POWER_PART_SPEF  := $(POWER_INPUTS)/dsb_part.spef
 POWER_TOP_SPEF   := $(POWER_INPUTS)/dsb_top.spef
 
 # The top's extraction from its last sign-off run, full or partial
-POWER_SPEF_DIR   ?= $(firstword $(wildcard $(BUILD)/signoff/dsb_top_full/parasitics $(BUILD)/signoff/dsb_top/parasitics $(BUILD)/signoff/dsb_top_slack/parasitics))
+POWER_SPEF_DIR   ?= $(BUILD)/signoff/dsb_top/parasitics
 
 $(eval $(call snapshot,$(POWER_PART_V),$(PART_DIR)/final.v))
 $(eval $(call snapshot,$(POWER_TOP_V),$(TOP_DIR)/final.v))
