@@ -6,7 +6,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
 
-ci: ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
+ci: ci-model ci-function ci-part ci-placed ci-eqcheck eqcheck-top ci-early ci-checks
 	@echo "CI PASS"
 
 # -----------------------------------------------------------------------------
@@ -84,6 +84,50 @@ $(CI_DIR)/eqcheck.done: $(PART_DIR)/4_place.def $(SYNTH_PART)/dsb_part.v scripts
 	cd $(CI_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 $(CI_EQ_DIR)/eqcheck.log; exit 1; }
 	grep Verdict $(CI_EQ_DIR)/eqcheck.log
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Equivalence of the synthesized top with the RTL
+# -----------------------------------------------------------------------------
+
+# The partitions are boxes, proved at their own level. The reference holds an
+# x only where a 24-entry slot array is read with a five-bit index past its
+# end, which no global slot reaches, so an x may take any value.
+TOP_EQ_DIR = $(realpath $(BUILD))/synth/dsb_top/eqcheck
+TOP_LIBS   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eqcheck-top
+
+eqcheck-top: $(SYNTH_TOP)/eqcheck.done
+
+$(SYNTH_TOP)/eqcheck.done: $(SYNTH_TOP)/dsb_top.v
+	rm -rf $(TOP_EQ_DIR) $@
+	mkdir -p $(TOP_EQ_DIR)/inputs
+	$(GATESYN) ref --top dsb_top $(addprefix --lib ,$(TOP_LIBS)) --blackbox dsb_part \
+	  --findings $(TOP_EQ_DIR)/inputs/findings.txt -o $(TOP_EQ_DIR)/inputs/reference.v \
+	  $(COMMON_RTL) $(PART_RTL) $(TOP_RTL) > $(TOP_EQ_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_TOP)/dsb_top.v $(SYNTH_TOP)/stages $(TOP_EQ_DIR)/inputs/
+	cp $(TOP_LIBS) $(TOP_EQ_DIR)/inputs/
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/dsb_top.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'dsb_top'"; \
+	  echo "verilog_design2_top: 'dsb_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(TOP_LIBS),'inputs/$(notdir $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; \
+	} > $(TOP_EQ_DIR)/job.yaml
+	cd $(TOP_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 $(TOP_EQ_DIR)/eqcheck.log; exit 1; }
+	grep Verdict $(TOP_EQ_DIR)/eqcheck.log
 	touch $@
 
 # -----------------------------------------------------------------------------
