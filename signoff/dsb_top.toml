@@ -111,3 +111,29 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name   = "rst_n"
 driver = "sg13g2_buf_4"
+
+# =============================================================================
+# Reset crossings and the CORDIC's register comparison
+# =============================================================================
+
+# Test modes first: there the synchronizer is bypassed
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test mode the reset synchronizer is bypassed, so the tester drives the reset tree from the pin and changes rst_n only while the clock is held"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.meta", "u_rst_sync.released"]
+modes  = ["func"]
+reason = "the reset pin is asynchronous and is released through the two-flop synchronizer"
+
+# The register-by-register comparison with the RTL reads the CORDIC stages
+# apart from synthesis; eqcheck proves the synthesized top equal to the RTL
+# (make eqcheck-top), and the equivalence check proves the final netlist equal
+# to the synthesized one.
+[[retimed]]
+registers = ["u_phase_meas.*"]
+reason    = "synthesis restructures the CORDIC stages, which eqcheck proves equal to the RTL as a whole"
