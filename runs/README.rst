@@ -28,7 +28,7 @@ part   2          tree without a buffer distance              clock tree       +
 part   3          first routed layout                         detailed route   +1.381   0      +0.077   0         0    623,943  dsb_part
 part   4          registered rotation products                detailed route   +1.516   0      +0.050   0         0    611,538  dsb_part
 part   5          hold repair on extracted wires              sign-off         +1.511   0      +0.117   0         0    616,257  dsb_part
-part   6          coarse clock gates, narrow configuration    sign-off slack   +1.421   0      +0.112   0         0    --       dsb_part
+part   6          coarse clock gates, narrow configuration    sign-off         +1.421   0      +0.112   0         0    616,905  dsb_part
 top    1          macro row about the centre line             global route     +0.793   0      +0.101   32,226    --   439,014  dsb_top
 top    2          layer shares 0.25, 0.25 and 0.1             global route     +0.793   0      +0.101   14,914    --   439,014  dsb_top
 top    3          routability-driven placement at 0.5         global route     --       --     --       13,590    --   441,527  dsb_top
@@ -38,5 +38,13 @@ top    6          gain and sums at the spine's ends           global route     +
 top    7          sums tables beyond the pin corners          detailed route   +0.587   0      +0.069   0         0    470,694  dsb_top
 top    8          reset bypass repaired in capture            detailed route   +0.260   0      --       0         7    --       dsb_top
 top    9          two tracks between pins                     GDS              +0.638   0      +0.036   0         0    473,339  dsb_top
+top    10         hold margin 0.15 ns                         GDS              +0.518   0      +0.090   0         0    479,094  dsb_top
+top    11         test ports' trees at a slew margin          GDS              +0.842   0      +0.103   1         0    --       dsb_top
+top    12         their case analysis lifted                  GDS              +0.544   0      +0.088   0         0    --       dsb_top
 top    13         partition views from the routed partition   sign-off slack   +0.571   0      +0.039   0         0    478,505  dsb_top
+top    14         clock gates, memory hold margin             GDS              +0.806   0      +0.131   3         0    483,191  dsb_top
+top    15         repair slew bound of 0.8 ns                 GDS              +0.888   0      +0.127   0         0    --       dsb_top
+top    16         capacitance margin of 20%                   GDS              +0.757   0      +0.135   0         0    --       dsb_top
+top    17         repair slew bound of 1.0 ns                 GDS              +0.814   0      +0.132   --        0    --       dsb_top
+top    18         buffers at the memory outputs               sign-off         +0.798   0      +0.129   0         0    489,877  dsb_top
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

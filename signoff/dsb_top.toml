@@ -38,6 +38,7 @@ name = "dsb_part"
 lef  = "build/dsb_part/views/dsb_part.lef"
 gds  = "build/dsb_part/final.gds"
 lib  = { slow = "build/dsb_part/views/dsb_part_slow.lib", typical = "build/dsb_part/views/dsb_part_typ.lib", fast = "build/dsb_part/views/dsb_part_fast.lib" }
+report = "build/signoff/dsb_part/report.json"
 
 # Power workload
 [power]
