@@ -13,7 +13,10 @@ These runs take ``dsb_top`` from the floorplan to a routed and merged GDS at
 ``SLOTS`` = 6, on the partition's views of 1658.40 x 831.60 um. The die is
 3457.44 x 2079.00 um (1.66:1): two partitions and the 40 um channel across,
 two partitions and the 310 um spine up, in a 50 um ring margin. The scripts
-are ``flow/top/`` and the targets ``place-top`` to ``final-top``.
+are ``flow/top/`` and the targets ``place-top`` to ``final-top``. The
+final stage also writes the netlist and DEF, ``views-top`` writes the
+abstract and a timing view for each corner, each corner in a session of its
+own, and ``picture-top`` draws ``doc/layout.png`` from the merged GDS.
 
 Runs 1 to 13 were made on the top netlist of one RTL. The first run used
 the partition's views from its placed database, whose clock pin has no
@@ -61,8 +64,8 @@ Run  Change                               Stage reached   WNS     TNS  Hold    O
 ===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
 
 Sign-off's slack and electrical checks, on extracted wires at three
-corners in the three modes, are listed below for the two routed runs that
-it read.
+corners in the three modes, are listed below for the routed runs that it
+read.
 
 ===  ===========================  =========================  ==========================================
 Run  Setup (func, slow)           Hold (fast)                Verdict
@@ -197,19 +200,50 @@ synchronizer's first stage.
 5 Sign-off figures
 ==================
 
-Sign-off's slack and electrical checks on run 13 pass in every mode and at
-every corner. Setup is +0.571 ns in the functional and capture modes at the
-slow corner (from ``u_out_merge.last_grant`` to ``m_axis_tdata``), and
-+2.37 ns in shift. Hold is +0.039 ns at the fast corner, into the data
-inputs of a sums table. Recovery through the reset bypass is +2.37 ns at the
-slow corner in capture. The worst slew is 0.256 ns against 0.595 at the
-gain table's read enable. The early run on the placed DEF passes lock, sdc,
-constrained and exceptions.
+The full sign-off of run 18 passes 27 checks and fails four. Setup is
++0.683 ns in the functional and capture modes at the slow corner (from
+``u_ls_update.gain_pins[5]`` to ``u_ls_update.partial_low[0][27]``), and
+recovery through the reset bypass is +2.24 ns there in capture. Hold is
++0.128 ns at the fast corner, on a scan path into ``u_ls_update.slot8[2]``,
+and +0.190 ns into the sums tables' data inputs. The worst slew is 2.158 ns
+against 2.507 at a reset pin in ``u_phase_meas``. Clock skew is 0.167 ns and
+the largest clock slew 68 ps at the typical corner. Power is 52.8 mW, of
+which 48.3 mW is in the partitions and memories, and the static drop from
+the twelve ring taps is 0.34%. DRC with the extra rules, LVS, the router's
+checker and the antenna check pass. The strict antenna deck of the kit's
+rules found no marker in the merged GDS.
+
+The checks that fail are listed below.
+
+=========  ================  ==================================================
+Check      Item              Cause
+=========  ================  ==================================================
+crossings  unlisted/func     2 crossings from ``rst_n`` into the reset
+                             synchronizer have no crossing entry
+crossings  unlisted/capture  244 crossings from ``rst_n`` through the test-mode
+                             reset bypass have no crossing entry
+rtl        registers         231 registers of ``u_phase_meas`` differ from the
+                             RTL
+levels     dsb_part          the run read the partition's run that fails on
+                             mutants, as its passing run was not yet written
+record     run               the run record has no row for ``dsb_top``
+=========  ================  ==================================================
+
+The registers of ``u_phase_meas`` that differ are x, y and z of stages 1, 2,
+3, 5 and 6 and the seven ``stage_valid`` bits. The netlist chains
+``stage_valid`` in order, and the equivalence and gate-level simulation
+checks pass. The pattern fits a reading of the RTL that numbers the unpacked
+array ``stage_valid [STAGES]`` in reverse, since stage 0 takes its enable
+from the pilot and stage 4 from the middle bit, and both match.
+
+The configuration gained the reset's crossing entries and the CORDIC
+stages' entry under retimed registers while the run went on. On the same
+layout, the crossings, rtl and levels checks then pass when run alone, the
+last on the partition's passing run. The run record's row remains open.
 
 6 Open items
 ============
 
-The KLayout decks, the strict antenna deck and the full sign-off of the top
-have not been run. The partition's views and GDS are those of its routed
-run at the time, not of its sign-off; the top's clock tree and hold repair
-rest on them, and the top is rebuilt when they change.
+The run record's row for ``dsb_top`` is open, and a whole sign-off run on
+the present configuration has not been made. The partition's views and GDS
+are those of its routed run 6, and the top is rebuilt when they change.
