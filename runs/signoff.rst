@@ -80,4 +80,7 @@ control logic) passed. The failing items and what followed are listed below.
      - A run with ``--record``
 
 A run of crossings and rtl alone on the same layout then passed both (6 of
-6 and 7 of 7 items). A full rerun of the top has not been made.
+6 and 7 of 7 items). A run of levels, crossings, rtl, bench, size,
+placement, slack, power, routing and goals with ``--record`` passed all ten
+and wrote the top's main figures to ``runs/signoff.csv``. A whole rerun of
+the top has not been made.
