@@ -16,7 +16,7 @@ include tools/flow.mk
 # -----------------------------------------------------------------------------
 
 .PHONY: synth-part floorplan-part place-part cts-part grt-part route-part gds-part views-part \
-        early-part check-part eqcheck-part
+        early-part check-part equiv-part
 
 synth-part:     $(SYNTH_PART)/dsb_part.v
 floorplan-part: $(PART_DIR)/3_grid.odb
@@ -28,7 +28,7 @@ gds-part:       $(PART_DIR)/final.gds
 views-part:     $(PART_VIEW_FILES)
 early-part:     $(PART_DIR)/early.done
 check-part:     $(PART_DIR)/floorplan_check.txt
-eqcheck-part:   $(SYNTH_PART)/eqcheck.done
+equiv-part:     $(PART_EQUIV_DONE)
 
 # -----------------------------------------------------------------------------
 # Top level

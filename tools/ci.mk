@@ -6,7 +6,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
 
-ci: ci-model ci-function ci-part ci-placed ci-eqcheck eqcheck-top ci-early ci-checks
+ci: ci-model ci-function ci-part ci-placed ci-eqcheck equiv-top ci-early ci-checks
 	@echo "CI PASS"
 
 # -----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ $(CI_DIR)/placed_%.log: $(PART_DIR)/4_place.def constraints/dsb_part.%.sdc scrip
 # Equivalence of the placed partition with the RTL
 # -----------------------------------------------------------------------------
 
-# Two proofs in a chain: the synthesized netlist against the RTL (eqcheck-part)
+# Two proofs in a chain: the synthesized netlist against the RTL (equiv-part)
 # and the placed netlist against the synthesized one, register by register.
 # The placed netlist carries the scan chains that the others lack, so the scan
 # enable is held low and the scan outputs become plain wires in both netlists.
@@ -97,9 +97,9 @@ TOP_EQ_DIR = $(realpath $(BUILD))/synth/dsb_top/eqcheck
 TOP_LIBS   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck-top
+.PHONY: equiv-top
 
-eqcheck-top: $(SYNTH_TOP)/eqcheck.done
+equiv-top: $(SYNTH_TOP)/eqcheck.done
 
 $(SYNTH_TOP)/eqcheck.done: $(SYNTH_TOP)/dsb_top.v
 	rm -rf $(TOP_EQ_DIR) $@

@@ -201,6 +201,7 @@ $(PART_DIR)/floorplan_check.txt: $(PART_DIR)/stamps/check.sha $(PART_DIR)/4_plac
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the build folder's real place with its inputs one level below.
 PART_EQ_DIR = $(realpath $(BUILD))/synth/dsb_part/eqcheck
+PART_EQUIV_DONE := $(SYNTH_PART)/eqcheck.done
 PART_LIBS   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
