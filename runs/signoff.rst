@@ -70,7 +70,7 @@ control logic) passed. The failing items and what followed are listed below.
        whose bypass lets the tester drive the reset tree
    * - rtl
      - 231 of 4,755 registers' next states differ, all in ``u_phase_meas``
-     - ``u_phase_meas.*`` listed as retimed; eqcheck proves the synthesized
+     - ``u_phase_meas.*`` listed as retimed; the equivalence checker proves the synthesized
        top equal to the RTL
    * - levels
      - ``build/signoff/dsb_part_full/report.json`` says FAIL

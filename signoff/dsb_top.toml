@@ -132,9 +132,9 @@ modes  = ["func"]
 reason = "the reset pin is asynchronous and is released through the two-flop synchronizer"
 
 # The register-by-register comparison with the RTL reads the CORDIC stages
-# apart from synthesis; eqcheck proves the synthesized top equal to the RTL
-# (make eqcheck-top), and the equivalence check proves the final netlist equal
-# to the synthesized one.
+# apart from synthesis. The equivalence checker proves the synthesized top
+# equal to the RTL (make equiv-top), and the equivalence check proves the
+# final netlist equal to the synthesized one.
 [[retimed]]
 registers = ["u_phase_meas.*"]
-reason    = "synthesis restructures the CORDIC stages, which eqcheck proves equal to the RTL as a whole"
+reason    = "synthesis restructures the CORDIC stages, which the equivalence checker proves equal to the RTL as a whole"
