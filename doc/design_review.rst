@@ -270,3 +270,16 @@ and each has the run that decided it.
        edges that carry no pins.
      - Top-level run record, run 7 onwards: overflow 0.
 
+   * - 4
+     - Standard-cell power at idle was 20.4% of full load, against a limit of
+       15%. The four partitions' windows were written at every chip beat
+       while no slot waited or ran, and drew 3.12 of the 10.18 mW.
+     - Major
+     - A partition's window and its sample register stop while none of its
+       slots waits or runs, and a registered descriptor wakes them. The top
+       drops a descriptor whose start chip lies fewer than ``MIN_LEAD`` (32)
+       chip beats ahead, so that the window holds every beat the slot can
+       read before its first turn.
+     - Block power run record. The descriptors run's descriptor at a lead of
+       31 (dropped) and its packet at a lead of exactly 32 into a sleeping
+       partition.

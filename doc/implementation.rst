@@ -84,6 +84,14 @@ least-squares registers, each enabled only in the cycles that load it. The
 gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en`` so that every gate is open in ``shift``.
 
+Each partition's sample window, 1,024 flip-flops, and the register in front
+of it stop while none of the partition's slots waits or runs, since the chip
+stream keeps arriving at idle. A registered descriptor wakes them, and the
+specification's least descriptor lead of 32 chip beats refills the window
+before the slot's first turn, which reads at most 24 beats behind its start
+chip. The chip index register stays on the free clock, so that a waiting slot
+never compares its start chip with a stale index.
+
 The per-slot gates sit near each partition's clock root, so large gated
 subtrees hang beside ungated ones. The tree must balance the two kinds of
 subtree within the skew target, and this is one of the known risks. The share of gated

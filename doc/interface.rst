@@ -136,15 +136,15 @@ carries ``7 P`` data symbols. Global slot ``g`` is local slot
 ``g mod SLOTS`` of partition ``g / SLOTS``.
 
 A descriptor is accepted when two conditions hold. First, its start chip
-must not yet have been accepted at the west port. The descriptor is dropped
-when ``(S - N) mod 2^16`` is 2^15 or more, where ``N`` is the index that the
-next chip beat will carry. Second, the slot must be free. A slot is busy from
+must lie at least 32 chip beats ahead of the west port. The descriptor is
+dropped when ``(S - N) mod 2^16`` is below 32 or is 2^15 or more, where ``N``
+is the index that the next chip beat will carry. Second, the slot must be free. A slot is busy from
 an accepted descriptor until its last data word has been read from the
 snapshot, and it is free again no later than the cycle in which its last data
 symbol leaves the east port. A descriptor for a busy slot is dropped.
 
 The source should therefore send a descriptor whose five words all come
-before chip beat ``S``, for a slot whose previous packet has sent its last
+before chip beat ``S - 32``, for a slot whose previous packet has sent its last
 symbol (``m_axis_tlast``). An accepted slot waits for chip beat ``S + 1`` and
 then produces one compensated chip every ``CHIP_INTERVAL`` cycles. The
 rules behind acceptance are in the functional specification, section
@@ -348,7 +348,8 @@ order is free.
        accepted in or after the cycle of that symbol finds the slot free.
    * - Two descriptors for one free slot
      - The first is accepted and the second is dropped.
-   * - Descriptor whose start chip has already been accepted
+   * - Descriptor whose start chip has already been accepted, or lies fewer
+       than 32 chip beats ahead when its last word arrives
      - Dropped.
    * - Descriptor whose words lie on both sides of chip beat ``S``
      - Accepted or dropped, which one is free.

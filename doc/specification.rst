@@ -49,6 +49,7 @@ Name                        Value     Meaning
 ``LAG``                     75        snapshot lag in words (73 at SLOTS 8)
 ``WINDOW_BEATS``            32        chip beats held by each window
 ``DRIFT_CHIPS``             24        largest code drift behind nominal
+``MIN_LEAD``                32        least lead of a descriptor, chip beats
 ==========================  ========  =======================================
 
 1.2 Slot count
@@ -193,10 +194,14 @@ symbols of one slot leave in index order. The order between slots is free.
 4 Descriptor acceptance
 =======================
 
-The top drops a descriptor whose start chip has already been accepted at the
-west port when its last word arrives, that is when the difference ``S - N``
-modulo 2^16 is 2^15 or more, where ``N`` is the index that the next chip beat
-will carry. The descriptor
+The top drops a descriptor whose start chip is less than ``MIN_LEAD`` chip
+beats ahead, or has already been accepted, at the west port when its last
+word arrives. With ``N`` the index that the next chip beat will carry, the
+descriptor is dropped when the difference ``S - N`` modulo 2^16 is below
+``MIN_LEAD`` or is 2^15 or more. The lead lets a partition's window, which
+stops writing while none of its slots waits or runs, hold every beat that
+the slot can read (``DRIFT_CHIPS`` beats behind the start chip) before the
+slot starts. The descriptor
 is otherwise passed to its partition, where it is dropped if the local slot is
 not free. A slot is busy from an accepted descriptor until its last data word
 has been read from the snapshot, and it is free again no later than the cycle

@@ -27,6 +27,7 @@ package dsb_pkg;
   localparam int WINDOW_BEATS    = 32;
   localparam int DRIFT_CHIPS     = 24;
   localparam int DRIFT_SHIFT_RST = 22;
+  localparam int MIN_LEAD_BEATS  = 32;
 
   // Least-squares tables
   localparam int LS_ROWS      = 64;

@@ -74,10 +74,15 @@ module dsb_part
   // Input registers
   // ===========================================================================
 
+  // The chip index is registered at every beat, so that a waking window
+  // and a waiting slot see the current index. The samples are registered
+  // only while the window is awake.
   logic        chip_clk;
+  logic        chip_data_clk;
   logic        chip_valid_q;
   logic [31:0] chip_data_q;
   logic [15:0] chip_index_q;
+  logic        window_awake;
 
   clock_gate u_chip_gate (
     .clk       (clk),
@@ -87,8 +92,18 @@ module dsb_part
   );
 
   always_ff @(posedge chip_clk) begin
-    chip_data_q  <= chip_data;
     chip_index_q <= chip_index;
+  end
+
+  clock_gate u_chip_data_gate (
+    .clk       (clk),
+    .enable    (chip_valid && window_awake),
+    .scan_en   (scan_en),
+    .gated_clk (chip_data_clk)
+  );
+
+  always_ff @(posedge chip_data_clk) begin
+    chip_data_q <= chip_data;
   end
 
   logic       cfg_clk;
@@ -241,6 +256,7 @@ module dsb_part
   logic       snap_busy;
   logic       corr_busy;
   logic       queue_busy;
+  logic       front_busy;
 
   assign core_wake = desc_valid_q || upd_valid_q || pilot_take_q || sym_take_q;
 
@@ -260,6 +276,23 @@ module dsb_part
   );
 
   // ===========================================================================
+  // Window wake
+  // ===========================================================================
+
+  // The window stops writing while no slot waits or runs. A registered
+  // descriptor wakes it, and the descriptor's lead of at least
+  // MIN_LEAD_BEATS refills it before the slot's first read. Entries written
+  // before the sleep stay readable, so a slot's last turns after it leaves
+  // the running state still read valid beats.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_awake <= 1'b0;
+    end else begin
+      window_awake <= desc_valid_q || front_busy;
+    end
+  end
+
+  // ===========================================================================
   // Front end
   // ===========================================================================
 
@@ -273,6 +306,7 @@ module dsb_part
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .beat_valid   (chip_valid_q),
+    .beat_write   (chip_valid_q && window_awake),
     .beat_index   (chip_index_q),
     .beat_data    (chip_data_q),
     .latest_beat  (latest_beat),
@@ -349,6 +383,7 @@ module dsb_part
     .lane_field_end     (request_field_end),
     .lane_first_field   (request_first_field),
     .lane_negate        (request_negate),
+    .front_busy         (front_busy),
     .busy               (ctx_busy)
   );
 

@@ -10,6 +10,7 @@ module fe_window
   input  logic             scan_en,
 
   input  logic             beat_valid,
+  input  logic             beat_write,
   input  logic [15:0]      beat_index,
   input  logic [31:0]      beat_data,
   output logic [15:0]      latest_beat,
@@ -37,7 +38,7 @@ module fe_window
 
     clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (beat_valid && beat_index[4:3] == 2'(group)),
+      .enable    (beat_write && beat_index[4:3] == 2'(group)),
       .scan_en   (scan_en),
       .gated_clk (group_clk)
     );

@@ -55,6 +55,7 @@ module slot_ctx
   output logic [1:0]                  lane_first_field,
   output logic [1:0]                  lane_negate,
 
+  output logic                        front_busy,
   output logic                        busy
 );
 
@@ -545,10 +546,15 @@ module slot_ctx
   // Turn registers other than the valid and load flags only matter beside
   // them, so they may hold stale values while the slots rest.
   logic [SLOTS-1:0] slot_loaded;
+  logic [SLOTS-1:0] slot_front;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_busy
     assign slot_loaded[slot] = state[slot] != FREE;
+    assign slot_front[slot]  = state[slot] == WAITING || state[slot] == RUNNING;
   end
+
+  // Slots that still read the window
+  assign front_busy = load_pending || (|slot_front);
 
   assign busy = load_pending || (|slot_loaded) || (|turn_valid) || (|turn_load) || (|lane_valid)
                 || (|timing_load);

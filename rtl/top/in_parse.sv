@@ -195,7 +195,8 @@ module in_parse
   logic [4:0]  word0_slot;
   logic [7:0]  word0_periods;
   logic [15:0] word0_start;
-  logic        start_passed;
+  logic [15:0] start_lead;
+  logic        start_near;
   logic        descriptor_done;
   logic        descriptor_word [5];
 
@@ -203,11 +204,13 @@ module in_parse
     assign descriptor_word[w] = beat_descriptor && (word_index == 3'(w));
   end
 
-  // The start chip has passed when its distance from the next chip index,
-  // modulo 2^16, is 2^15 or more
-  assign start_passed    = (16'(word0_start - chip_count) >= 16'h8000);
+  // A lead of 2^15 or more, modulo 2^16, means the start chip has passed.
+  // A lead below MIN_LEAD_BEATS leaves the partition's window too little
+  // time to refill after sleeping.
+  assign start_lead      = word0_start - chip_count;
+  assign start_near      = start_lead[15] || start_lead < 16'(MIN_LEAD_BEATS);
   assign descriptor_done = beat_descriptor && port_last && (word_index == DESCRIPTOR_LAST)
-                        && !start_passed;
+                        && !start_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
