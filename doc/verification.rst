@@ -71,14 +71,29 @@ Case                 Content
 ``single_slot``      one active slot, uncontended latency
 ``staggered``        staggered starts and packet lengths
 ``one_partition``    the six slots of partition 0 busy, the rest idle
-``idle``             chips streaming, every slot idle
+``idle``             chips streaming, no slot loaded
 ``limits``           largest Doppler rate, code drift and packet length, a large first correction
-``descriptors``      late, duplicate and busy-slot descriptors, gain-table writes during traffic
-``drain_reload``     a pass that ends right after the final pilots, a slot reloaded after its drain
+``descriptors``      late, duplicate and busy-slot descriptors, leads of 31 and 32 beats into a sleeping partition, gain-table writes during traffic
+``drain_reload``     a pass that ends right after the final pilots, a slot reloaded after its drain at a lead of 32 beats
 ``reset_func``       reset in mid-traffic, beats at every edge around the release, then a second reset and a pass at drift shift 0 whose timing words let single correction bits move a sample fraction
 ``reset_test_mode``  the same in ``test_mode``
 ``gain_corners``     gain rows with random low bits, rows rewritten back to back during a pilot burst, phase products and residual steps on rounding edges, over-long packets
 ===================  ==========================================================
+
+Each descriptor that a run expects to be accepted leads its start chip by at
+least 36 chip beats, four more than ``MIN_LEAD``, except in the two runs
+below. The ``descriptors`` run sends two descriptors for local slot 1 of
+partition 3 after that partition has had no slot waiting or running for at
+least 48 chip beats, while chips keep streaming. The first leads its start
+chip by 31 beats and must be dropped. The second leads by exactly 32 beats,
+and its symbols are checked. In ``drain_reload`` the reloaded slot's
+descriptor arrives 48 chip beats into a new pass, with every slot free, and
+leads by exactly 32 beats. Both accepted packets carry a timing offset of
+about -47.75 samples, so that their first chip reads the beat 24 beats before
+the start chip, which arrives 8 beats after the descriptor. A window that has
+not refilled by then gives other symbols. The dropped descriptor ends in the
+cycle after a chip beat and the accepted one in the cycle before a chip beat,
+so that a chip index one beat off in either direction changes an outcome.
 
 4 Figures
 =========

@@ -42,6 +42,7 @@ LAG                = {8: 73, 6: 75}[SLOTS]
 DRIFT_SHIFT_RESET  = 22
 GAIN_ROWS          = 64
 UPDATE_CHIP        = 48
+MIN_LEAD           = 32
 INDEX_MODULUS      = 1 << 16
 
 KIND_CHIP          = 0
@@ -533,11 +534,9 @@ class Model:
             if packet.periods == 0:
                 self.dropped.append((line, "zero periods", words))
                 continue
-            if lead >= INDEX_MODULUS // 2:
+            if lead < MIN_LEAD or lead >= INDEX_MODULUS // 2:
                 self.dropped.append((line, "late descriptor", words))
                 continue
-            if lead < 8:
-                raise StimulusError(f"descriptor at line {line} leads its start chip by {lead} beats only")
             if packet.slot >= GLOBAL_SLOTS:
                 raise StimulusError(f"descriptor at line {line} names slot {packet.slot}, which does not exist")
 
