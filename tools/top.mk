@@ -5,11 +5,13 @@
 # Included by the main Makefile after flow.mk, whose tools, kit paths,
 # content stamps and synthesis targets it uses.
 
-# The netlist and the partition's views are named by their full path, so
-# that make takes them as they stand and never rebuilds the partition from
-# here: synth-top and the partition's own targets make them.
+# The partition's views are named by their full path, so that make takes
+# them as they stand and never rebuilds the partition from here: its own
+# targets make them. The top's netlist is remade here when the RTL changes,
+# unless TOP_NETLIST names another.
 TOP_DIR      := $(BUILD)/dsb_top
 TOP_NETLIST  ?= $(CURDIR)/$(SYNTH_TOP)/dsb_top.v
+TOP_NETLIST_TARGET := $(if $(filter $(CURDIR)/$(SYNTH_TOP)/dsb_top.v,$(TOP_NETLIST)),$(SYNTH_TOP)/dsb_top.v,$(TOP_NETLIST))
 PART_VIEWS   ?= $(CURDIR)/$(PART_DIR)/views
 PART_GDS     ?= $(CURDIR)/$(PART_DIR)/final.gds
 PART_LEF     ?= $(PART_VIEWS)/dsb_part.lef
@@ -51,7 +53,7 @@ TOP_STAGE = THREADS=$(TOP_THREADS) taskset -c $(TOP_CORES) \
 TOP_COMMON := $(FLOW_COMMON) flow/top/libraries.tcl flow/top/routing.tcl $(TOP_SDC_FILES)
 
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sha,\
-  $(TOP_NETLIST) $(PART_LEF) $(PART_LIBS) flow/top/floorplan.tcl $(TOP_COMMON),$(LAYPNR)))
+  $(TOP_NETLIST_TARGET) $(PART_LEF) $(PART_LIBS) flow/top/floorplan.tcl $(TOP_COMMON),$(LAYPNR)))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/scan.sha,\
   $(TOP_DIR)/stamps/floorplan.sha flow/top/scan.tcl,))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/grid.sha,\
