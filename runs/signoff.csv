@@ -3,29 +3,32 @@ dsb_part,bench_chip_interval_cycles,3
 dsb_part,bench_slots_per_partition,6
 dsb_part,bench_symbol_interval_cycles,2
 dsb_part,bench_uncontended_symbol_latency_cycles,483
-dsb_part,cell_area_um2,616905
+dsb_part,cell_area_um2,615073
 dsb_part,core_area_um2,1.35868e+06
 dsb_part,die_area_um2,1.37913e+06
 dsb_part,excepted_endpoints,0
 dsb_part,exceptions,6
-dsb_part,hold_slack_ns,0.111912
+dsb_part,hold_slack_ns,0.107717
 dsb_part,period_ns,8.695
-dsb_part,power_mw,12.0511
-dsb_part,setup_slack_ns,1.42124
+dsb_part,power_mw,10.951
+dsb_part,setup_slack_ns,1.5175
 dsb_part,synth_cells,23803
-dsb_part,timed_endpoints,40260
-dsb_part,wire_length_um,1.62271e+06
+dsb_part,timed_endpoints,40272
+dsb_part,wire_length_um,1.58388e+06
 dsb_top,bench_chip_interval_cycles,3
 dsb_top,bench_slots_per_partition,6
 dsb_top,bench_symbol_interval_cycles,2
 dsb_top,bench_uncontended_symbol_latency_cycles,483
-dsb_top,cell_area_um2,489877
+dsb_top,cell_area_um2,491557
 dsb_top,chip_interval_ratio,1
 dsb_top,core_area_um2,6.62319e+06
 dsb_top,die_area_um2,7.18802e+06
-dsb_top,hold_slack_ns,0.128078
+dsb_top,excepted_endpoints,998
+dsb_top,exceptions,8
+dsb_top,hold_slack_ns,0.107608
+dsb_top,max_delays_ns,8.4
 dsb_top,period_ns,8.695
-dsb_top,power_mw,52.8294
-dsb_top,setup_slack_ns,0.682556
-dsb_top,synth_cells,15041
-dsb_top,wire_length_um,2.47952e+06
+dsb_top,power_mw,48.3385
+dsb_top,setup_slack_ns,0.266685
+dsb_top,synth_cells,15087
+dsb_top,wire_length_um,2.57918e+06
