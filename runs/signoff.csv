@@ -31,4 +31,5 @@ dsb_top,period_ns,8.695
 dsb_top,power_mw,48.3385
 dsb_top,setup_slack_ns,0.266685
 dsb_top,synth_cells,15087
+dsb_top,timed_endpoints,34560
 dsb_top,wire_length_um,2.57918e+06
