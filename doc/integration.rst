@@ -108,16 +108,16 @@ The block assumes the behaviour below of the window memory controller at its
 west edge and the decoder at its east edge. The rules come from the
 interface document, which gives the outcome of breaking them.
 
-1. During a pass, chip beats come exactly once every ``SLOTS/2`` cycles (4 in
-   the planned build). Descriptor and configuration words use only the cycles
+1. During a pass, chip beats come exactly once every ``SLOTS/2`` cycles (3 in
+   this build, with six slots). Descriptor and configuration words use only the cycles
    between them.
 2. After the last chip of any packet, at least two more chip beats follow at
    the same interval.
 3. After every reset the whole gain table (64 rows) is written before the
    first descriptor. ``K`` returns to 22 and is written again if another
    value is in use.
-4. A descriptor's five words all arrive before the chip beat that carries its
-   start chip, and a slot is loaded again only after the previous packet's
+4. A descriptor's five words all arrive at least 32 chip beats before the
+   chip beat that carries its start chip, or the top drops it, and a slot is loaded again only after the previous packet's
    last symbol (``m_axis_tlast``) has left the east port.
 5. The capture chip index is counted from the first chip beat accepted after
    reset.

@@ -17,15 +17,16 @@ rising edge of ``clk`` except ``rst_n``, which is asserted asynchronously.
 Neither stream has backpressure, so every beat is taken in the cycle in which
 it is presented.
 
-The values below size the interface. ``SLOTS`` is 8 in the planned build and
-may become 6 after the first synthesis.
+The values below size the interface. ``SLOTS`` is 6 in this build, chosen
+after the first synthesis, and 8 also builds.
 
 =================  ==============  ========================================
 Name               Value           Meaning
 =================  ==============  ========================================
-``SLOTS``          8 (or 6)        slots in each of the four partitions
-Global slots       4 ``SLOTS``     32 (or 24), numbered 0 to 4 ``SLOTS`` - 1
+``SLOTS``          6 (or 8)        slots in each of the four partitions
+Global slots       4 ``SLOTS``     24 (or 32), numbered 0 to 4 ``SLOTS`` - 1
 ``CHIP_INTERVAL``  ``SLOTS`` / 2   cycles from one chip beat to the next
+Least lead         32 chip beats   from a descriptor's last word to its start chip
 Clock period       8.695 ns        115 MHz
 =================  ==============  ========================================
 

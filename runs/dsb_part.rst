@@ -25,6 +25,7 @@ Run  Stage       WNS ns   TNS ns    Hold ns    Overflow  DRC  Cell um2   Utiliza
 4    route       +1.516   0.000     +0.050     0         0    611,538    57%
 5    route       +1.515   0.000     +0.115     0         0    616,257    57%
 6    route       +1.448   0.000     +0.128     0         0    616,905    57%
+7    route       +1.533   0.000     +0.126     0         0    615,073    57%
 ===  ==========  =======  ========  =========  ========  ===  =========  ===========
 
 2 Runs
@@ -85,6 +86,17 @@ with a latency of 1.72 to 1.86 ns and a skew of 143 ps. Sign-off read
 +1.421 ns of setup slack and +0.112 ns of hold slack, a clock skew of
 106 ps at a mean latency of 1.80 ns, and 0.051% of IR drop, and passed
 every check.
+
+2.7 Run 7: sleeping window
+--------------------------
+
+The RTL in which the window and its sample register stop while no slot
+waits or runs (commit ``ad1d3ed``) went through the same flow unchanged.
+Synthesis gave 23,805 cells. Sign-off read +1.518 ns of setup slack and
++0.108 ns of hold slack, 10.95 mW in its own power workload against 12.05
+before, and passed every check (SIGNOFF PASS, figures recorded in the same
+run). The mutant check kept five survivors, the same four of all kinds and
+one of control as in run 6.
 
 3 Run times
 ===========
