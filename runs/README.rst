@@ -29,6 +29,7 @@ part   3          first routed layout                         detailed route   +
 part   4          registered rotation products                detailed route   +1.516   0      +0.050   0         0    611,538  dsb_part
 part   5          hold repair on extracted wires              sign-off         +1.511   0      +0.117   0         0    616,257  dsb_part
 part   6          coarse clock gates, narrow configuration    sign-off         +1.421   0      +0.112   0         0    616,905  dsb_part
+part   7          window asleep while no slot waits or runs   sign-off         +1.518   0      +0.108   0         0    615,073  dsb_part
 top    1          macro row about the centre line             global route     +0.793   0      +0.101   32,226    --   439,014  dsb_top
 top    2          layer shares 0.25, 0.25 and 0.1             global route     +0.793   0      +0.101   14,914    --   439,014  dsb_top
 top    3          routability-driven placement at 0.5         global route     --       --     --       13,590    --   441,527  dsb_top
@@ -47,4 +48,5 @@ top    15         repair slew bound of 0.8 ns                 GDS              +
 top    16         capacitance margin of 20%                   GDS              +0.757   0      +0.135   0         0    --       dsb_top
 top    17         repair slew bound of 1.0 ns                 GDS              +0.814   0      +0.132   --        0    --       dsb_top
 top    18         buffers at the memory outputs               sign-off         +0.798   0      +0.129   0         0    489,877  dsb_top
+top    19         top netlist and partition with the window   sign-off         +0.267   0      +0.108   0         0    491,557  dsb_top
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

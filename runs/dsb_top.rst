@@ -25,7 +25,9 @@ partition, with an insertion delay of 1.45 to 1.94 ns at the slow corner.
 From run 14 on, the RTL has coarse clock gates in each partition's core and
 in the top's pilot loop and merge, and a 5-bit configuration bus, and the
 views come from the partition's routed run 6 on that RTL, with an insertion
-delay of 1.40 to 1.96 ns at the slow corner.
+delay of 1.40 to 1.96 ns at the slow corner. Run 19 has the RTL in which
+each partition's window sleeps while no slot waits or runs, and the views
+of the partition's routed run 7.
 
 2 Results
 =========
@@ -61,6 +63,7 @@ Run  Change                               Stage reached   WNS     TNS  Hold    O
 16   capacitance margin of 20%            GDS             +0.757  0    +0.135  0         0    --       --
 17   repair slew bound of 1.0 ns          GDS             +0.814  0    +0.132  --        0    --       --
 18   buffers at the memory outputs        GDS             +0.798  0    +0.129  0         0    489,877  54.6%
+19   partition with the sleeping window   GDS             +0.423  0    +0.102  0         0    491,557  54.8%
 ===  ===================================  ==============  ======  ===  ======  ========  ===  =======  =====
 
 Sign-off's slack and electrical checks, on extracted wires at three
@@ -87,6 +90,7 @@ Run  Setup (func, slow)           Hold (fast)                Verdict
 17   +0.711 ns                    +0.134 ns                  capacitance fails at a gain-table output,
                                                              64.04 fF against 64
 18   +0.683 ns                    +0.128 ns                  66 slack and 28 electrical items pass
+19   +0.267 ns                    +0.108 ns                  every check passes (SIGNOFF PASS)
 ===  ===========================  =========================  ==========================================
 
 3 Diagnosis
@@ -241,9 +245,33 @@ stages' entry under retimed registers while the run went on. On the same
 layout, the crossings, rtl and levels checks then pass when run alone, the
 last on the partition's passing run. The run record's row remains open.
 
+5.1 Run 19
+----------
+
+Run 19 went through the same scripts on the new top netlist and the
+partition's run 7. The tree builder reported a latency of 0.74 to 2.73 ns
+at the slow corner, and the registers within 0.53 ns of each other by the
+timer. Global routing ended with 9 gcell edges over the adjusted capacity
+by one track each, all with free tracks, and detailed routing with no
+violation. The flow's slack after routing was +0.423 ns for setup and
++0.102 ns for hold.
+
+Sign-off read +0.267 ns of setup slack, in the pilot phase's CORDIC from
+stage 2 to stage 3, and +0.108 ns of hold slack. Clock skew was 0.201 ns,
+power 48.3 mW on the full-load workload and the static drop 0.32%. DRC
+with the extra rules, LVS, mutants (27 of 30, and 20 of 20 in control
+logic) and every other check passed. The first whole run failed only its
+record, which lacked the top's count of timed endpoints, and the whole run
+after it printed SIGNOFF PASS (run record of the sign-off runs).
+
 6 Open items
 ============
 
-The run record's row for ``dsb_top`` is open, and a whole sign-off run on
-the present configuration has not been made. The partition's views and GDS
-are those of its routed run 6, and the top is rebuilt when they change.
+Setup at the top now binds in the CORDIC's stage 2 to stage 3 at
++0.267 ns, where run 18 had +0.683 ns on a path of the least-squares
+update. The CORDIC's RTL did not change between the two runs, so the loss
+came with the new netlist's synthesis and placement, and the path has not
+been examined further. Skew across
+the hierarchy rose to 0.623 ns against the limit of 0.7 ns, set by a
+snapshot memory's clock pin in a partition (2.567 ns) and the lockup latch
+of scan chain 4 at the top (3.190 ns).

@@ -9,39 +9,47 @@ Run record: sign-off runs
 1 Partition
 ===========
 
-The full sign-off run of ``dsb_part`` on commit ``82b1121`` (frozen RTL
-``a174a5d``, partition layout run 6) passed every check that applies. Its
-last line was the following.
+The full sign-off run of ``dsb_part`` on the RTL with the sleeping window
+(partition layout run 7, the layout of commit ``22f038c``) passed every
+check that applies and wrote its figures to ``runs/signoff.csv``. Its last
+line was the following.
 
 ::
 
-   SIGNOFF PASS dsb_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dsb_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Its main figures are listed below.
+A run before it, without ``--record``, passed every other check and failed
+the record, since power (10.95 against 12.05 mW) and wire length
+(1,583,879 against 1,622,710 um) had moved by more than 2%. The main
+figures of the run before the RTL change (commit ``82b1121``, layout run 6)
+and of this one are listed below.
 
-==================================  ===========
-Figure                              Value
-==================================  ===========
-Setup slack, every mode and corner  +1.421 ns
-Hold slack, every mode and corner   +0.112 ns
-Clock skew                          106 ps
-Power on the full-load workload     12.05 mW
-Static IR drop                      0.051%
-Synthesized cells                   23,803
-Cell area                           616,905 um2
-Mutants caught, all and control     86.7%, 95%
-==================================  ===========
+==================================  ==============  ==============
+Figure                              Layout run 6    Layout run 7
+==================================  ==============  ==============
+Setup slack, every mode and corner  +1.421 ns       +1.518 ns
+Hold slack, every mode and corner   +0.112 ns       +0.108 ns
+Clock skew                          106 ps          171 ps
+Power on the full-load workload     12.05 mW        10.95 mW
+Static IR drop                      0.051%          0.040%
+Synthesized cells                   23,803          23,803
+Cell area                           616,905 um2     615,073 um2
+Mutants caught, all and control     86.7%, 95%      86.7%, 95%
+Coverage, lines and branches        --              99.2%, 98.5%
+==================================  ==============  ==============
 
-The run before it failed only on a pending row written when the mutant
-score was 80%, which the second pass of the reset runs raised to 86.7%.
-The survivors left are a busy flag and a memory strobe that only keep a
-clock running, a load flag that the pilot-0 update always overwrites before
-chip 47, a half-word flag reloaded before it is read, and the lane's
-``read_valid``, whose reset only a sub-cycle reset pulse in test mode could
-show.
+The mutant check draws its own mutants, and the five survivors of run 7
+are the lane's ``read_valid`` without its reset, the reset value of one
+slot's pending-update flag, which the slot's load clears before any update
+can be applied, a first-chip flag of the snapshot reloaded before it is
+read, and two busy flags that only keep a clock running. None changes a symbol at the east port in any
+run of the bench.
 
 2 Top level
 ===========
+
+2.1 Layout run 18
+-----------------
 
 The full run of ``dsb_top`` on the layout of ``38e2d94`` (top run 18) took
 112 minutes, most of it in the design-rule check. Its last line was the
@@ -51,10 +59,7 @@ following.
 
    SIGNOFF FAIL dsb_top (not signed off): 27 passed; failed: rtl, crossings, levels, record; not applicable: frozen, rebuilt, faults
 
-Setup slack was +0.683 ns and hold slack +0.128 ns, power 52.8 mW on the
-full-load workload and the drop 0.34% of the supply. DRC, LVS, antenna,
-routing, electrical, clocks, IR and mutants (27 of 30, and 20 of 20 in
-control logic) passed. The failing items and what followed are listed below.
+The failing items and their fixes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +84,89 @@ control logic) passed. The failing items and what followed are listed below.
      - no row for ``dsb_top`` in ``runs/signoff.csv``
      - A run with ``--record``
 
-A run of crossings and rtl alone on the same layout then passed both (6 of
-6 and 7 of 7 items). A run of levels, crossings, rtl, bench, size,
-placement, slack, power, routing and goals with ``--record`` passed all ten
-and wrote the top's main figures to ``runs/signoff.csv``. A whole rerun of
-the top has not been made.
+2.2 Layout run 19
+-----------------
+
+Layout run 19 holds the RTL with the sleeping window, the top's netlist
+synthesized again from it and the partition of layout run 7. A run of every
+check but DRC, LVS, mutants and levels first found the top's netlist older
+than the RTL: the rtl check named ``u_in_parse.desc_valid``, and the
+``descriptors`` run failed in gate-level simulation, since the top's layout
+had not waited for the top's synthesis. With that fixed in the Makefile and
+the top laid out again, the same checks passed, and a run with ``--record``
+wrote the top's figures.
+
+The first whole run on that layout ended as follows.
+
+::
+
+   SIGNOFF FAIL dsb_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The record held no row for the top's count of timed endpoints, which the
+run with ``--record`` had not measured. A run of the constrained check with
+``--record`` added it (34,560), and the next whole run on the same layout,
+which took 128 minutes beside the clean-checkout run, ended as follows.
+
+::
+
+   SIGNOFF PASS dsb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The main figures of the top's two layouts are listed below.
+
+==================================  ==============  ==============
+Figure                              Layout run 18   Layout run 19
+==================================  ==============  ==============
+Setup slack, every mode and corner  +0.683 ns       +0.267 ns
+Hold slack, every mode and corner   +0.128 ns       +0.108 ns
+Clock skew                          167 ps          201 ps
+Power on the full-load workload     52.8 mW         48.3 mW
+Static IR drop from the ring taps   0.34%           0.32%
+Synthesized cells                   15,041          15,087
+Cell area                           489,877 um2     491,557 um2
+Mutants caught, all and control     90%, 100%       90%, 100%
+Coverage, lines and branches        --              99.5%, 98.3%
+DRC, LVS                            pass            pass
+==================================  ==============  ==============
+
+Setup now binds in the pilot phase's CORDIC, from
+``u_phase_meas.gen_stage[2].x[17]`` to ``u_phase_meas.gen_stage[3].z[15]``,
+at +0.267 ns in the functional and capture modes at the slow corner. The
+next paths are the same stage's y outputs (+0.271 ns) and the CORDIC's
+last stage into ``u_ls_update.partial_high`` (+0.431 ns). Recovery from the
+reset synchronizer has +3.35 ns. The three surviving mutants are the input
+parser's saturating word count, which only a packet of more than eight
+words reaches and where the two counts act alike, the pilot loop's clock
+gate enable held at 1, which changes power and no output, and the top bit
+of a correlator's product index, which only a packet of about 14,000 cycles
+reaches.
+
+3 Rebuild from a clean checkout
+===============================
+
+``make signoff`` and then ``make handoff`` ran in a fresh clone of commit
+``22f038c`` with an empty ``build/`` folder, on seven cores beside the other
+runs. The partition and the top were synthesized, laid out to GDS and
+signed off, and the project's own checks ran after them. The steps ended as
+follows.
+
+=======================  ================================================
+Step                     Result
+=======================  ================================================
+``signoff-part``         SIGNOFF PASS, 29 checks, the record compared
+``signoff-top``          SIGNOFF FAIL, 30 checks passed, record failed
+``checks``               pilot loop 29 cycles, update margin 40 cycles,
+                         no unknown control output, 99.73% gated
+``check-part``           floorplan check passed
+``check-top-floorplan``  floorplan check passed
+``check-scan``           4 and 16 chains shifted through
+``check-power``          idle 13.3%, one partition 34.2%
+``check-flat-timing``    setup +0.267 ns, hold +0.095 ns, skew 0.623 ns
+``handoff``              GDS, LEF, Liberty, netlists, SPEF and SDC of
+                         both levels written
+=======================  ================================================
+
+The top's record failed for the missing count of timed endpoints, as in
+the first whole run of section 2.2, since the clone was taken before that
+row was added. Every figure that both levels' sign-off runs printed equals
+the one of the runs in the working tree, so the flow rebuilt the same
+layouts from the committed files.
