@@ -27,3 +27,9 @@ name           = "clk"
 modes          = ["func", "capture"]
 period_ns      = 8.695
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: the partition's cells at 52% starting utilization
+# beside its two snapshot memories (1.38 mm2 as built, with 1.5% of room)
+[[goal]]
+figure = "die_area_um2"
+max    = 1400000

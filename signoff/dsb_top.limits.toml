@@ -59,3 +59,10 @@ max    = 2.0
 [[goal]]
 figure = "bench_max_uncontended_symbol_latency_cycles"
 max    = 640
+
+# Outline at RTL freeze: four partitions at 52% starting utilization, a
+# channel of at most 40 um between them, the spine and the core ring, in a
+# rectangle of about 1.7:1 (7.19 mm2 as built, with 1.5% of room)
+[[goal]]
+figure = "die_area_um2"
+max    = 7300000
