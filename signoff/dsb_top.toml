@@ -114,7 +114,7 @@ name   = "rst_n"
 driver = "sg13g2_buf_4"
 
 # =============================================================================
-# Reset crossings and the CORDIC's register comparison
+# Reset crossings
 # =============================================================================
 
 # Test modes first: there the synchronizer is bypassed
@@ -130,11 +130,3 @@ from   = ["rst_n"]
 to     = ["u_rst_sync.meta", "u_rst_sync.released"]
 modes  = ["func"]
 reason = "the reset pin is asynchronous and is released through the two-flop synchronizer"
-
-# The register-by-register comparison with the RTL reads the CORDIC stages
-# apart from synthesis. The equivalence checker proves the synthesized top
-# equal to the RTL (make equiv-top), and the equivalence check proves the
-# final netlist equal to the synthesized one.
-[[retimed]]
-registers = ["u_phase_meas.*"]
-reason    = "synthesis restructures the CORDIC stages, which the equivalence checker proves equal to the RTL as a whole"
