@@ -28,6 +28,13 @@ proc strip_port_tree {port} {
   if {[llength $loads] == 1 && [string match input* [[lindex $loads 0] getName]]} {
     set root [output_net [lindex $loads 0]]
   }
+  return [strip_net_tree $root $port]
+}
+
+# The same for the tree behind a driven net, which gives its name to new
+# nets and cells
+proc strip_net_tree {root name} {
+  set block [ord::get_db_block]
 
   # Chain cells and the loads behind them, each with its parity
   set cells {}
@@ -46,7 +53,7 @@ proc strip_port_tree {port} {
       if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
         set next [output_net $inst]
         if {[llength [$next getBTerms]]} {
-          error "strip_port_tree: [$next getName] behind $port reaches a port"
+          error "strip_net_tree: [$next getName] behind $name reaches a port"
         }
         lappend cells $inst
         lappend nets  $next
@@ -67,8 +74,8 @@ proc strip_port_tree {port} {
   # One inverter beside the root's driver for the inverted loads
   set inverted NULL
   if {[lsearch -index 1 $sinks 1] >= 0} {
-    set inverted [odb::dbNet_create $block "${port}_inverted"]
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] "${port}_inverter"]
+    set inverted [odb::dbNet_create $block "${name}_inverted"]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] "${name}_inverter"]
     [$inverter findITerm A] connect $root
     [$inverter findITerm Y] connect $inverted
     set driver {}
@@ -80,7 +87,7 @@ proc strip_port_tree {port} {
     if {$driver ne ""} {
       $inverter setLocation {*}[$driver getLocation]
     } else {
-      set box [[$block findBTerm $port] getBBox]
+      set box [[$block findBTerm $name] getBBox]
       $inverter setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - [[$inverter getMaster] getHeight]}]
     }
     $inverter setPlacementStatus PLACED
@@ -95,13 +102,27 @@ proc strip_port_tree {port} {
   if {$inverted ne "NULL"} {
     lappend roots [$inverted getName]
   }
-  puts "$port: [llength $cells] chain cells out, [llength $sinks] loads on [llength $roots] nets"
+  puts "$name: [llength $cells] chain cells out, [llength $sinks] loads on [llength $roots] nets"
   return $roots
 }
 
-# Buffers and inverters of the tree behind a port
+# The net at the root of a tree: a port's net, or a net by name
+proc tree_root {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "tree_root: no port or net $name"
+  }
+  return $net
+}
+
+# Buffers and inverters of the tree behind a port or net
 proc port_tree {port} {
-  set level [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set level [list [tree_root $port]]
   set cells {}
   while {[llength $level]} {
     set next {}
@@ -129,8 +150,7 @@ proc hold_port_tree {port} {
 
 # Depth and widest fanout of the buffer tree behind a port
 proc report_port_tree {port} {
-  set block [ord::get_db_block]
-  set level [list [[$block findBTerm $port] getNet]]
+  set level [list [tree_root $port]]
   set depth 0
   set widest 0
   set sinks 0

@@ -7,7 +7,9 @@ source flow/top/libraries.tcl
 source flow/common/settings.tcl
 read_sdc constraints/dsb_top.func.sdc
 source flow/top/routing.tcl
+source flow/common/fanout.tcl
 
+set block   [ord::get_db_block]
 set reports $::env(TOP_DIR)/reports
 
 # -----------------------------------------------------------------------------
@@ -19,12 +21,108 @@ set reports $::env(TOP_DIR)/reports
 # so their branches start early by that much.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 
+# -----------------------------------------------------------------------------
+# Reset and scan enable trees
+# -----------------------------------------------------------------------------
+
+# The released reset leaves the synchronizer through the test bypass mux.
+# Placement strung about 20 repair buffers in series behind that mux and
+# behind the scan enable. Both chains come out, and the tree builder builds
+# a balanced tree on each bare net, which later repairs leave alone.
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match "u_rst_sync.released*" [$inst getName]]} {
+    lappend queue [[$inst findITerm Q] getNet]
+  }
+}
+set reset_root NULL
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_mux2_* $master]} {
+      set reset_root [output_net [$iterm getInst]]
+    } elseif {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
+      lappend queue [output_net [$iterm getInst]]
+    }
+  }
+}
+if {$reset_root eq "NULL"} {
+  error "no test bypass mux behind the reset synchronizer"
+}
+$reset_root rename rst_n_tree
+
+foreach port {rst_n_tree scan_en} {
+  report_port_tree $port
+}
+set tree_nets [concat [strip_net_tree $reset_root rst_n_tree] [strip_port_tree scan_en]]
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -apply_ndr none
+foreach port {rst_n_tree scan_en} {
+  hold_port_tree $port
+  report_port_tree $port
+}
+
 # The port budgets count from the registers' mean clock arrival once the
 # tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/dsb_top.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Partition clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder starts each partition's branch early by the longest
+# clock path that the partition's view gives, so the partition's registers,
+# whose paths run from the shortest to the longest, arrived up to 0.3 ns
+# ahead of the top's in flat timing. Buffers in front of each partition's
+# clock pin bring the middle of its range to the top's mean arrival.
+proc view_latency {type} {
+  set view [open $::env(PART_VIEWS)/dsb_part_slow.lib]
+  set text [read $view]
+  close $view
+  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(\w+\)\s*.\s*values\("([0-9.]+)}]
+  if {![regexp $pattern $text -> value]} {
+    error "no $type in the partition's slow view"
+  }
+  return $value
+}
+set part_middle [expr {([view_latency min_clock_tree_path] + [view_latency max_clock_tree_path]) / 2.0}]
+
+set top_sum   0.0
+set top_count 0
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_clock"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "dsb_part"} {
+    set top_sum [expr {$top_sum + [get_property $pin arrival_max_rise]}]
+    incr top_count
+  }
+}
+set top_mean [expr {$top_sum / $top_count}]
+
+foreach cell [get_cells -filter "ref_name == dsb_part" *] {
+  set name  [get_full_name $cell]
+  set pin   [get_pins $name/clk]
+  set added 0
+  while {$added < 6} {
+    set early [expr {$top_mean - [get_property $pin arrival_max_rise] - $part_middle}]
+    if {$early < 0.06} {
+      break
+    }
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%s clock pin: %d buffers, %.3f ns early by the view's middle latency of %.3f" \
+    $name $added [expr {$top_mean - [get_property $pin arrival_max_rise] - $part_middle}] $part_middle]
+}
+detailed_placement
 
 report_clock_skew -digits 3 > $reports/cts_skew.rpt
 file delete $reports/cts_partitions.rpt
@@ -56,7 +154,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 read_sdc constraints/dsb_top.func.sdc
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.35
 set_clock_uncertainty -hold 0.15 $memory_clocks
 repair_timing -hold -hold_margin 0.15
 unset_clock_uncertainty -hold $memory_clocks
@@ -86,5 +184,8 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_en
 report_checks -path_delay min -group_path_count 20 -format end > $reports/cts_hold_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+foreach port {rst_n_tree scan_en} {
+  report_port_tree $port
+}
 
 write_db  $::env(TOP_DIR)/5_cts.odb

@@ -22,6 +22,83 @@ file mkdir $reports
 # Every port that switches gets a buffer next to its pin.
 buffer_ports -inputs -outputs
 
+# -----------------------------------------------------------------------------
+# Regions of the pilot loop
+# -----------------------------------------------------------------------------
+
+# Left to themselves, the pilot selection settled 0.8 mm west of the pilot
+# pins of the west partitions and the pilot phase CORDIC spread over 1.6 mm
+# of the spine, so the loop's stage paths crossed long wires. Each module's
+# registers and the gates that feed them are held in a region of the spine
+# at its centre: the pilot selection, where the pilot pins of both columns
+# are nearest, and the CORDIC east of it, beside the update's products.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?dfrbpq|dllrq|s?lgcp)_} [$master getName]]}]
+}
+
+proc module_region {name patterns x0 x1} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set member 0
+    foreach pattern $patterns {
+      set member [expr {$member || [string match $pattern [$inst getName]]}]
+    }
+    if {$member && [sequential $inst]} {
+      lappend cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  set registers [llength $cells]
+  set visited [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $visited [$inst getName]] || [sequential $inst]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [[[$block findInst u_part0] getBBox] yMax] $x1 [[[$block findInst u_part2] getBBox] yMin]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set dbu [$block getDefUnits]
+  puts [format "region %s: %d registers and %d gates, %.0f%% of its area" $name $registers \
+    [expr {[llength $cells] - $registers}] [expr {100.0 * $area / ($x1 - $x0) / ([[[$block findInst u_part2] getBBox] yMin] - [[[$block findInst u_part0] getBBox] yMax])}]]
+}
+
+set centre_dbu [expr {([[[$block findInst u_part0] getBBox] xMax] + [[[$block findInst u_part1] getBBox] xMin]) / 2}]
+module_region cordic {u_phase_meas.*} [expr {$centre_dbu + 200 * $dbu}] [expr {$centre_dbu + 600 * $dbu}]
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
 # The interface nets run along the spine, so the cells are spread for their
 # routes.
 global_placement -timing_driven -routability_driven -density 0.5
