@@ -173,6 +173,15 @@ $(PART_DIR)/views/dsb_part_%.lib: $(PART_DIR)/stamps/views.sha $(PART_DIR)/final
 $(PART_DIR)/views/dsb_part.lef: $(PART_DIR)/views/dsb_part_slow.lib
 	test -f $@
 
+# The routed partition's picture for the hand-off notes
+.PHONY: picture-part
+picture-part: doc/partition.png
+
+doc/partition.png: flow/top/picture.py $(PART_DIR)/final.gds
+	taskset -c $(PART_CORES) $(KLAYOUT) -zz -r flow/top/picture.py \
+	  -rd gds=$(PART_DIR)/final.gds -rd image=$@ -rd picture_width=560 \
+	  > $(PART_DIR)/logs/picture.log 2>&1 || { tail -20 $(PART_DIR)/logs/picture.log; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
