@@ -57,7 +57,8 @@
       "+case=drain_reload",
       "+case=reset_func",
       "+case=reset_test_mode",
-      "+case=gain_corners"
+      "+case=gain_corners",
+      "+case=long_packet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,7 @@ Case                 Content
 ``reset_func``       reset in mid-traffic, beats at every edge around the release, then a second reset and a pass at drift shift 0 whose timing words let single correction bits move a sample fraction
 ``reset_test_mode``  the same in ``test_mode``
 ``gain_corners``     gain rows with random low bits, rows rewritten back to back during a pilot burst, phase products and residual steps on rounding edges, over-long packets
+``long_packet``      one slot of partition 0 with a packet of 147 periods, symbol indices up to 1028, pilot count and gain row saturated at 63
 ===================  ==========================================================
 
 Each descriptor that a run expects to be accepted leads its start chip by at
@@ -108,3 +109,79 @@ Figure                                 Meaning
 ``symbol_interval_cycles``             shortest mean interval between east beats over 64 consecutive symbols (full load)
 ``uncontended_symbol_latency_cycles``  largest latency of a symbol marked uncontended
 =====================================  =========================================================
+
+5 Mutants
+=========
+
+The sign-off mutant check of each level draws 30 mutants over all modules
+and 20 more in control logic. The figures below come from its run of the
+design, bench, coverage and mutants groups of ``signoff/dsb_top.toml`` and
+``signoff/dsb_part.toml`` on this revision, with the twelve runs of section 3.
+
+=========  ===========  =============  =================
+Level      All modules  Control logic  Proved equivalent
+=========  ===========  =============  =================
+Top        28 of 30     20 of 20       0
+Partition  26 of 30     19 of 20       1
+=========  ===========  =============  =================
+
+The ``long_packet`` run catches bit 8 of the correlator's symbol index stuck
+at 0, which no shorter run reaches. Its first symbol of index 256 leaves
+about 15,000 cycles into the run.
+
+5.1 Survivors
+-------------
+
+The seven survivors are listed below. The reasoning after the table finds
+that none of them changes a port under any stimulus that the specification
+allows, so no run of the bench can catch them. Only survivor 1 was also
+proved: a formal comparison of ``in_parse`` alone with its mutant, from a
+start of zeros, passed in 69 s, just over the minute that the check's own
+proof is given, and the same comparison fails at step 23 on a mutant that
+does change the outputs. The others rest on the reading of the RTL below.
+
+===  =========  =========================  ==================================================
+No.  Level      Place                      Change
+===  =========  =========================  ==================================================
+1    Top        ``in_parse.sv`` line 136   saturating packet word count reloads 6, not 7
+2    Top        ``dsb_top.sv`` line 175    ``loop_active`` stuck at 1
+3    Partition  ``fe_lane.sv`` line 56     ``read_valid`` of lane 0 never reset
+4    Partition  ``slot_ctx.sv`` line 493   reset value of ``pend_valid_q`` of slot 3 inverted
+5    Partition  ``snap_ctrl.sv`` line 91   ``first_chip`` of slot 0 also high on second chips
+6    Partition  ``corr_bank.sv`` line 404  ``busy`` held high by its ``pilot_ready`` term
+7    Partition  ``snap_ctrl.sv`` line 404  the full and draining terms of ``busy`` inverted
+===  =========  =========================  ==================================================
+
+In survivor 1 a packet longer than seven words moves its word count between
+6 and 7 instead of holding it at 7. Only counts 0 to 4 are decoded, and the
+count returns to 0 after ``tlast`` or a beat of the other packet kind, so no
+output changes. The ``gain_corners`` run sends packets of 13 and 11 words,
+which reach both counts.
+
+Survivors 2, 6 and 7 only keep a clock running. The pilot loop's clock stops
+only while its valid flags are low, its queues are empty and no gain row
+waits, so an extra edge changes no register and enables no memory. A
+partition's core clock stops only while no slot is loaded and nothing is in
+flight. The registers that an extra edge changes then, the turn and slot
+selects of the slot contexts, are read only beside valid and load flags that
+stay low, and are rewritten before those flags rise. In survivor 7 the term
+also reads low while a word is full or a slot drains, but that slot is not
+free, so the slot contexts keep the core clock running. Only power differs,
+and the bench sees nothing but the ports.
+
+In survivor 3 the core clock still runs through every reset, since its flag
+resets high, and its first edge loads ``read_valid`` from ``request_valid``,
+which the reset clears. Only a test-mode reset with the clock held leaves the
+flag set. The one chip that it lets through changes the state of a free slot,
+which the slot's next descriptor clears, and that slot's row in the pilot
+loop, which the next packet's first pilot ignores.
+
+In survivor 4 the flag is read only while its slot waits or runs, and the
+load that takes a free slot to waiting also clears it, so its reset value is
+never read.
+
+In survivor 5 the half-word register also takes the second chip of each
+pair. The word register takes the old half word in the same edge, and the
+next first chip overwrites the half word, so every word written to the
+snapshot is unchanged. A slot's chips alternate first and second from chip 0
+of each load.

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from capture import Transmission, capture, clipped_share, walsh_codes    # noqa: E402
 from dsb_model import (CHIP_INTERVAL, DRIFT_SHIFT_ADDRESS, FREE_SURE_CYCLES,  # noqa: E402
                        GAIN_ADDRESS, GLOBAL_SLOTS, KIND_CONFIG, KIND_DESCRIPTOR,
-                       MIN_LEAD, SF, SLOTS, Model, SlotModel, StimulusError,
+                       MIN_LEAD, PERIOD_CHIPS, SF, SLOTS, Model, SlotModel, StimulusError,
                        descriptor_words, gain_fields, gain_row, read_hex, rotate, wrap,
                        write_hex)
 from gain_table import FIELD_MAX, gain_rows, row_packet                   # noqa: E402
@@ -33,6 +33,10 @@ TAIL_LINES      = FREE_SURE_CYCLES
 LEAD_BEATS      = MIN_LEAD + 4
 DRIFT_BEATS     = 24
 SLEEP_BEATS     = 48
+
+# Long packet
+LONG_PERIODS = 147
+LONG_SLOT    = 4
 
 # Signal
 CODE_MASK        = 0x6C93
@@ -272,6 +276,18 @@ def single_slot():
     lines = case.stim.reserve(5, end + 1)
     signal = case.transmission(3, case.next_index(lines[-1]) + LEAD_BEATS, case.codes[5], 120.0)
     case.load(lines, SLOTS + 5, signal, **case.errors())
+    return case.build(case.last_chip_line([signal]) + TAIL_LINES)
+
+
+def long_packet():
+    # A slot of partition 0 runs long enough for symbol index 1024 and for
+    # the pilot count and gain row to saturate at 63.
+    case = Case("long_packet", 1101, check_errors=True)
+    case.stream(beats=PERIOD_CHIPS * LONG_PERIODS + STREAM_BEATS)
+    end = case.configure(FIRST_BEAT_LINE)
+    lines = case.stim.reserve(5, end + 1)
+    signal = case.transmission(LONG_PERIODS, case.next_index(lines[-1]) + LEAD_BEATS, case.codes[9], 12.0)
+    case.load(lines, LONG_SLOT, signal, **case.errors())
     return case.build(case.last_chip_line([signal]) + TAIL_LINES)
 
 
@@ -833,7 +849,7 @@ def generate():
     full = full_load()
     length = len(full.lines)
     cases = [full, single_slot(), staggered(), one_partition(length), idle(length), limits(),
-             descriptors(), drain_reload(), reset_func(), reset_test_mode(), gain_corners()]
+             descriptors(), drain_reload(), reset_func(), reset_test_mode(), gain_corners(), long_packet()]
 
     failed = False
     total = 0
