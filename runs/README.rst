@@ -49,4 +49,12 @@ top    16         capacitance margin of 20%                   GDS              +
 top    17         repair slew bound of 1.0 ns                 GDS              +0.814   0      +0.132   --        0    --       dsb_top
 top    18         buffers at the memory outputs               sign-off         +0.798   0      +0.129   0         0    489,877  dsb_top
 top    19         top netlist and partition with the window   sign-off         +0.267   0      +0.108   0         0    491,557  dsb_top
+top    20         CORDIC region west of the centre            global route     +0.436   0      +0.149   4         --   --       dsb_top
+top    21         CORDIC region east of the centre            global route     +0.448   0      +0.143   --        --   --       dsb_top
+top    22         pilot selection and CORDIC at the centre    global route     --       --     --       37,435    --   --       dsb_top
+top    23         CORDIC region just west of the centre       global route     +0.204   0      +0.137   7         --   --       dsb_top
+top    24         CORDIC and products east of the centre      global route     --       --     --       1,234     --   --       dsb_top
+top    25         CORDIC region across the centre             global route     --       --     --       1,659     --   --       dsb_top
+top    26         setup margin of 0.35 ns in repair           GDS              +0.353   0      +0.104   3         0    --       dsb_top
+top    27         delay at the partitions' clock pins         sign-off         +0.579   0      +0.086   3         0    512,122  dsb_top
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -264,14 +264,135 @@ logic) and every other check passed. The first whole run failed only its
 record, which lacked the top's count of timed endpoints, and the whole run
 after it printed SIGNOFF PASS (run record of the sign-off runs).
 
-6 Open items
+6 Closure: runs 20 to 27
+========================
+
+Runs 20 to 27 take the same top netlist and the partition's run 7 through
+three changes: a placement region for the pilot phase CORDIC, planned trees
+for the released reset and the scan enable, and a delay in front of each
+partition's clock pin. Slacks in the table are the flow's own, at global
+route for the runs that stopped there and after routing for the others.
+Positions are east of the centre line of the channel, in um.
+
+===  ================================================  ==============  ======  ======  ========  ===  =======  =====
+Run  Change                                            Stage reached   WNS     Hold    Overflow  DRC  Area     Util.
+===  ================================================  ==============  ======  ======  ========  ===  =======  =====
+20   CORDIC region from -650 to -250                   global route    +0.436  +0.149  4         --   --       --
+21   CORDIC region from +200 to +600                   global route    +0.448  +0.143  --        --   --       --
+22   pilot selection -500 to -100, CORDIC -100 to +300 global route    --      --      37,435    --   --       --
+23   CORDIC region from -450 to -50                    global route    +0.204  +0.137  7         --   --       --
+24   CORDIC and the update's products, +150 to +750    global route    --      --      1,234     --   --       --
+25   CORDIC region from -200 to +200                   global route    --      --      1,659     --   --       --
+26   run 21 with 0.35 ns of setup margin in repair     GDS             +0.353  +0.104  3         0    --       --
+27   run 26 with buffers at the partitions' clock pins GDS             +0.583  +0.096  3         0    512,122  57.1%
+===  ================================================  ==============  ======  ======  ========  ===  =======  =====
+
+6.1 Setup
+---------
+
+In run 19 sign-off's worst path ran from ``gen_stage[2].x[17]`` to
+``gen_stage[3].z[15]`` of ``u_phase_meas``: 7.4 ns of data path in 33
+cells, among them an ``inv_1`` driving 84 fF and an ``a22oi_1`` driving
+62 fF at a slew of 0.83 ns. The CORDIC's 342 registers lay from 71 to
+1,691 um along the spine, 1.1 to 1.5 mm west of the centre line for most
+of them. The next path, from stage 6's ``z[12]`` into the update's products
+(``partial_high``), began with the flip-flop itself driving 122 fF.
+
+The script now collects the CORDIC's registers and the 3,236 gates that
+feed them and holds them in a region over the spine's full height. West of
+the centre (runs 20 and 23) the pilot selection was pushed further west and
+its arbitration paths bound. At the centre (runs 22 and 25), and with the
+update's products in the region too (run 24), global routing overflowed
+where the partitions' pin corners meet. East of the centre, from +200 to
++600 um (run 21), the CORDIC's own paths had +0.8 ns and the path into the
+products bound at +0.45 ns in the flow. Repair after the tree and after
+global routing then kept 0.35 ns in hand (run 26), since routed and
+extracted paths had read up to 0.3 ns worse than estimated ones, and the
+flow's slack at global route rose to +0.694 ns.
+
+Sign-off read the setup slacks below on run 27.
+
+======================  ==================  ==================  ==================================================
+Item                    Run 19              Run 27              Path in run 27
+======================  ==================  ==================  ==================================================
+Setup, func, slow       +0.267 ns           +0.579 ns           ``gen_stage[1].y[17]`` to ``gen_stage[2].y[17]``
+Setup, capture, slow    +0.267 ns           +0.579 ns           the same
+Setup, shift, slow      +4.045 ns           +5.935 ns           ``rst_n`` to ``u_part2/rst_n``
+Hold, every mode, fast  +0.108 ns           +0.086 ns           ``u_out_merge`` queue entry to a scan input of ``u_ls_update``
+======================  ==================  ==================  ==================================================
+
+The worst setup path is again inside the CORDIC, from stage 1 to stage 2,
+and is now set by its logic depth: two iterations of 18-bit add and shift
+in one stage. Hold fell by 22 ps on a scan path at the fast corner.
+
+6.2 Reset and scan enable trees
+-------------------------------
+
+Placement's timing repair had strung buffers behind the test bypass mux of
+the reset synchronizer and behind the scan-enable port. The tree stage now
+traces the mux from ``u_rst_sync.released``, strips the buffers and
+inverters behind it and behind ``scan_en``, builds a balanced tree on each
+bare net with the tree builder and marks its cells and nets so that later
+repairs leave them alone, as the partition does for its own ports. Depths
+and slews below come from ``scripts/measure_trees.tcl`` on sign-off's
+extraction at the slow corner, and the recovery and removal slacks from
+sign-off's slack check.
+
+==============================  ==================  ==================
+Item                            Run 19              Run 27
+==============================  ==================  ==================
+Reset tree depth                17 levels           5 levels
+Reset tree, largest slew        0.745 ns            0.173 ns
+Scan enable tree depth          23 levels           7 levels
+Scan enable tree, largest slew  1.388 ns            0.181 ns
+Recovery, func, slow            +3.348 ns           +5.999 ns
+Recovery, capture, slow         +2.052 ns           +5.453 ns
+Recovery, shift, slow           +2.052 ns           +5.453 ns
+Removal, func, fast             +0.502 ns           +0.577 ns
+==============================  ==================  ==================
+
+The trees reach 242 reset pins, four of them the partitions' ``rst_n``, and
+4,855 scan-enable pins. The tree stage's log gives the depth before
+stripping as well (24 levels of reset and 16 of scan enable in run 27's
+placement). Sign-off reports removal only in the functional mode, where the
+reset is released by the synchronizer.
+
+6.3 Clock spread across the hierarchy
+-------------------------------------
+
+Flat timing of run 19 at the slow corner, with both levels' extractions,
+put the partitions' registers 0.26 ns ahead of the top's (medians 2.785
+and 3.046 ns) and the snapshot memories' clock pins ahead of them both
+(2.567 ns). The tree builder starts a partition's branch early by the
+longest clock path of the partition's view (1.84 ns at the slow corner),
+while the partition's sinks lie from its shortest (1.59 ns) to its longest.
+The lockup latches, on the partitions' clock nets at the top, came last
+(3.19 ns).
+
+After the tree the script now reads both clock-path figures from the
+partition's slow view and adds ``buf_8`` cells in front of each partition's
+clock pin until the middle of that range meets the mean arrival of the
+top's registers: two buffers at each partition in run 27. The earliest and
+latest sinks are listed below.
+
+=======  ======  =======  ==============================================  ==============================================
+Run      Corner  Spread   Earliest sink                                   Latest sink
+=======  ======  =======  ==============================================  ==============================================
+19       slow    0.623    ``u_part0`` snapshot memory clock, 2.567 ns     ``scan_lockup_4``, 3.190 ns
+19       fast    0.299    ``u_part0`` snapshot memory clock, 1.016 ns     ``u_ls_update.valid7``, 1.316 ns
+27       slow    0.487    ``u_ls_gain`` memory clock, 2.594 ns            ``u_phase_meas.gen_stage[4].z[7]``, 3.080 ns
+27       fast    0.236    ``u_ls_gain`` memory clock, 1.047 ns            ``u_phase_meas.gen_stage[4].z[7]``, 1.283 ns
+=======  ======  =======  ==============================================  ==============================================
+
+In run 27 the partitions' registers (2.733 to 2.918 ns) and the top's
+(2.720 to 3.080 ns) share a median of 2.85 ns at the slow corner. The
+earliest sink is now the gain table's clock pin, and the latest the
+CORDIC's stage registers, which sit behind two levels of clock gates.
+
+7 Open items
 ============
 
-Setup at the top now binds in the CORDIC's stage 2 to stage 3 at
-+0.267 ns, where run 18 had +0.683 ns on a path of the least-squares
-update. The CORDIC's RTL did not change between the two runs, so the loss
-came with the new netlist's synthesis and placement, and the path has not
-been examined further. Skew across
-the hierarchy rose to 0.623 ns against the limit of 0.7 ns, set by a
-snapshot memory's clock pin in a partition (2.567 ns) and the lockup latch
-of scan chain 4 at the top (3.190 ns).
+The worst setup path at the top is the CORDIC's stage logic, +0.579 ns at
+sign-off, with two iterations a stage. The top's own registers spread over
+0.36 ns at the slow corner, most of it between branches behind the pilot
+loop's two levels of clock gates and the free ones.
