@@ -15,7 +15,7 @@ TOP_NETLIST_TARGET := $(if $(filter $(CURDIR)/$(SYNTH_TOP)/dsb_top.v,$(TOP_NETLI
 PART_VIEWS   ?= $(CURDIR)/$(PART_DIR)/views
 PART_GDS     ?= $(CURDIR)/$(PART_DIR)/final.gds
 PART_LEF     ?= $(PART_VIEWS)/dsb_part.lef
-PART_LIBS    ?= $(foreach corner,slow typ fast,$(PART_VIEWS)/dsb_part_$(corner).lib)
+PART_VIEW_LIBS ?= $(foreach corner,slow typ fast,$(PART_VIEWS)/dsb_part_$(corner).lib)
 TOP_VIEWS    := $(foreach corner,slow typ fast,$(TOP_DIR)/views/dsb_top_$(corner).lib) $(TOP_DIR)/views/dsb_top.lef
 
 # Six threads on cores of their own, so that a partition run beside it
@@ -53,7 +53,7 @@ TOP_STAGE = THREADS=$(TOP_THREADS) taskset -c $(TOP_CORES) \
 TOP_COMMON := $(FLOW_COMMON) flow/top/libraries.tcl flow/top/routing.tcl $(TOP_SDC_FILES)
 
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.sha,\
-  $(TOP_NETLIST_TARGET) $(PART_LEF) $(PART_LIBS) flow/top/floorplan.tcl $(TOP_COMMON),$(LAYPNR)))
+  $(TOP_NETLIST_TARGET) $(PART_LEF) $(PART_VIEW_LIBS) flow/top/floorplan.tcl $(TOP_COMMON),$(LAYPNR)))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/scan.sha,\
   $(TOP_DIR)/stamps/floorplan.sha flow/top/scan.tcl,))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/grid.sha,\
