@@ -39,7 +39,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 CHECK_SIM = $(POPPY) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --timescale 1ns/1ps \
             --threads $(CHECK_THREADS) +notimingchecks
 
-.PHONY: checks check-pilot-loop check-update-arrival check-reset-x check-gated-share
+.PHONY: checks check-pilot-loop check-update-arrival check-reset-x check-gated-share check-sram-enables
 
 checks: check-pilot-loop check-update-arrival check-reset-x check-gated-share
 
@@ -154,3 +154,28 @@ probe-gate-duty: $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(foreach name,$(DUT
 	$(PYTHON) tests/probes/gate_duty.py --part $(CHECK_PART_NETLIST) --top $(CHECK_TOP_NETLIST) \
 	  $(foreach name,$(DUTY_CASES),$(DUTY_DIR)/$(name).log) > $(DUTY_DIR)/gate_duty.txt; \
 	  status=$$?; cat $(DUTY_DIR)/gate_duty.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Memory enables
+# -----------------------------------------------------------------------------
+
+# Every cycle with a macro enabled must be a write or a read whose word the
+# next register takes, in an RTL run of the bench per workload. The probe
+# binds into the bench and reads the macros' pins. SRAM_DEFINES takes
+# defines of the probe, such as SRAM_FORCE_ENABLE for a bad input.
+SRAM_CASES   := full_load one_partition idle
+SRAM_DIR     := $(CHECKS_DIR)/sram_enables
+SRAM_DEFINES ?=
+
+$(SRAM_DIR)/probe.f: $(CHECK_MODELS) $(CHECK_RTL) tb/dsb_tb.sv tests/probes/sram_enables.sv
+	mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+# A failing bench run is recorded and judged with the counts, not stopped on.
+check-sram-enables: $(SRAM_DIR)/probe.f
+	for name in $(SRAM_CASES); do \
+	  $(call CHECK_SIM,$<,dsb_tb) $(addprefix -D ,$(SRAM_DEFINES)) +case=$$name \
+	    > $(SRAM_DIR)/$$name.log 2>&1; echo "SIM_EXIT $$?" >> $(SRAM_DIR)/$$name.log; \
+	done
+	$(PYTHON) tests/probes/sram_enables.py $(foreach name,$(SRAM_CASES),$(SRAM_DIR)/$(name).log) \
+	  > $(SRAM_DIR)/result.txt; status=$$?; cat $(SRAM_DIR)/result.txt; exit $$status

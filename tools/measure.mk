@@ -122,13 +122,18 @@ check-scan: check-scan-part check-scan-top
 
 # The whole block is measured flat: the top's routed netlist with the
 # partition's routed netlist under each of its four instances, in one bench
-# run per workload. Each run records from its first chip beat to its end.
-POWER_DIR        := $(BUILD)/power_flat
+# run per workload. The idle and one-partition runs record from their first
+# chip beat to their end. Full load records the stretch in which all 24
+# slots run, as the window probe reads it from the slot state registers,
+# and fails where there is none.
+POWER_DIR        ?= $(BUILD)/power_flat
 POWER_INPUTS     := $(POWER_DIR)/inputs
 POWER_CASES      := full_load one_partition idle
 POWER_SCOPE      := TOP/dsb_tb/dut
 POWER_INSTANCES  := u_part0 u_part1 u_part2 u_part3
-POWER_BENCH      := rtl/common/dsb_pkg.sv tb/dsb_tb.sv
+POWER_BENCH      := rtl/common/dsb_pkg.sv tb/dsb_tb.sv tests/probes/power_window.sv
+POWER_WINDOWED   := full_load
+POWER_RUNNING    ?= 24
 POWER_PART_V     := $(POWER_INPUTS)/dsb_part.v
 POWER_TOP_V      := $(POWER_INPUTS)/dsb_top.v
 POWER_PART_SPEF  := $(POWER_INPUTS)/dsb_part.spef
@@ -155,6 +160,7 @@ $(POWER_DIR)/bench.bin: $(MEASURE_CELLS) $(POWER_PART_V) $(POWER_TOP_V) $(POWER_
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/bench.bin
 	$(MEASURE_RUN) $(POWER_DIR)/bench.bin +case=$* +period_ns=8.695 +vcd=$@.part \
+	  $(if $(filter $*,$(POWER_WINDOWED)),+window_slots=$(POWER_RUNNING)) \
 	  > $(POWER_DIR)/$*.log 2>&1; status=$$?; grep -q '^BENCH PASS' $(POWER_DIR)/$*.log && [ $$status -eq 0 ] \
 	  || { tail -5 $(POWER_DIR)/$*.log; echo "power: bench run of $* failed"; exit 1; }
 	mv $@.part $@
@@ -170,6 +176,8 @@ $(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.vcd scripts/measure_power.tcl $(POWER_T
 check-power: $(foreach name,$(POWER_CASES),$(POWER_DIR)/$(name).power.rpt)
 	$(PYTHON) scripts/measure_power.py --reference full_load \
 	  $(foreach name,$(POWER_CASES),--report $(name)=$(POWER_DIR)/$(name).power.rpt) \
+	  $(foreach name,$(POWER_CASES),--run $(name)=$(POWER_DIR)/$(name).log) \
+	  $(foreach name,$(POWER_WINDOWED),--window $(name)=$(POWER_RUNNING)) \
 	  --limit idle=$(POWER_IDLE_PCT) --limit one_partition=$(POWER_ONE_PCT) --annotated $(POWER_ANNOTATED) \
 	  > $(POWER_DIR)/result.txt; status=$$?; cat $(POWER_DIR)/result.txt; exit $$status
 
@@ -197,16 +205,24 @@ $(FLAT_DIR)/top/final.v: $(FLAT_TOP_NETLIST) $(wildcard $(TOP_SPEF_DIR)/*.spef)
 	cp $(TOP_SPEF_DIR)/slow_1p08V_125C.spef $(TOP_SPEF_DIR)/fast_1p32V_m40C.spef $(@D)/
 	cp $(FLAT_TOP_NETLIST) $@
 
+# Liberty views that tell which cells are registers and memories, for the
+# count of clock pins that the netlists should give
+FLAT_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
 ifeq ($(FLAT_TOP),top)
 FLAT_SETTINGS = DESIGN=dsb_top NETLISTS="$(abspath $(FLAT_DIR)/top/final.v $(PART_FINAL_V))" \
   SPEF_DIR=$(abspath $(FLAT_DIR)/top) PART_SPEF_DIR=$(abspath $(PART_SPEF_DIR)) \
   PART_INSTANCES="u_part0 u_part1 u_part2 u_part3" SDC=$(abspath constraints/dsb_top.$(1).sdc)
 FLAT_INPUTS   = $(FLAT_DIR)/top/final.v $(PART_FINAL_V)
+FLAT_COUNT    = --top-netlist $(FLAT_DIR)/top/final.v --part-netlist $(PART_FINAL_V)
 else
 FLAT_SETTINGS = DESIGN=dsb_part NETLISTS="$(abspath $(PART_FINAL_V))" \
   SPEF_DIR=$(abspath $(PART_SPEF_DIR)) PART_SPEF_DIR= PART_INSTANCES= \
   SDC=$(abspath constraints/dsb_part.$(1).sdc)
 FLAT_INPUTS   = $(PART_FINAL_V)
+FLAT_COUNT    = --part-netlist $(PART_FINAL_V)
 endif
 
 $(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/measure_flat_timing.tcl measure-force
@@ -217,5 +233,35 @@ $(FLAT_DIR)/%.log: $(FLAT_INPUTS) scripts/measure_flat_timing.tcl measure-force
 	  > $@ 2>&1; grep -q '^flat_clock_skew' $@ || { tail -20 $@; echo "flat timing: $* did not finish"; exit 1; }
 
 check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).log))
-	$(PYTHON) scripts/measure_flat_timing.py --level $(FLAT_TOP) --skew-limit $(SKEW_LIMIT_NS) $^ \
+	$(PYTHON) scripts/measure_flat_timing.py --level $(FLAT_TOP) --skew-limit $(SKEW_LIMIT_NS) \
+	  $(FLAT_COUNT) $(addprefix --liberty ,$(FLAT_LIBERTY)) $^ \
 	  > $(FLAT_DIR)/result.txt; status=$$?; cat $(FLAT_DIR)/result.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Reset and scan-enable trees
+# -----------------------------------------------------------------------------
+
+# Depth and largest slew of the top's two port trees, on the same flat
+# netlists and extractions as the flat timing, at the slow corner.
+TREES_DIR := $(MEASURE_DIR)/trees
+
+.PHONY: measure-trees
+
+measure-trees: $(FLAT_INPUTS) scripts/measure_trees.tcl
+	mkdir -p $(TREES_DIR)
+	$(call FLAT_SETTINGS,func) MODE=func CORNER=slow \
+	  $(MEASURE_RUN) sta -no_init -exit -threads $(MEASURE_THREADS) scripts/measure_trees.tcl \
+	  > $(TREES_DIR)/slow.log 2>&1; status=$$?; grep '^tree ' $(TREES_DIR)/slow.log; \
+	  [ $$status -eq 0 ] && [ $$(grep -c '^tree ' $(TREES_DIR)/slow.log) -eq 2 ] \
+	  || { tail -5 $(TREES_DIR)/slow.log; echo "trees: the measurement did not finish"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Cell counts
+# -----------------------------------------------------------------------------
+
+.PHONY: count-cells
+
+count-cells: $(SYNTH_PART)/dsb_part.v $(SYNTH_TOP)/dsb_top.v
+	$(PYTHON) scripts/count_cells.py --instances dsb_part 4 \
+	  --level dsb_part $(SYNTH_PART)/dsb_part.v $(PART_DIR)/final.def 17000 \
+	  --level dsb_top $(SYNTH_TOP)/dsb_top.v $(TOP_DIR)/final.def 13000
