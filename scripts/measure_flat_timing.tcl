@@ -55,25 +55,64 @@ report_checks -path_delay min -format full_clock_expanded
 # -----------------------------------------------------------------------------
 
 # The spread of the clock's late arrival over the clock pins of all
-# registers and memories of both levels, which no level's own report shows
-set earliest 1e9
-set latest  -1e9
-set count    0
-foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    continue
+# registers and memories of both levels, which no level's own report shows.
+# A pin that no clock reaches, or without a finite arrival, is listed by
+# name and left out of the spread, and the count of measured pins is
+# checked against the netlists. An unconnected clock pin reads an arrival
+# of zero, so the arrival alone does not tell it.
+proc take {name pin arrival} {
+  upvar #0 $name group
+  incr group(count)
+  if {$arrival < $group(earliest)} {
+    set group(earliest) $arrival
+    set group(first)    $pin
   }
-  incr count
-  if {$arrival < $earliest} {
-    set earliest $arrival
-    set first    [get_full_name $pin]
-  }
-  if {$arrival > $latest} {
-    set latest $arrival
-    set last   [get_full_name $pin]
+  if {$arrival > $group(latest)} {
+    set group(latest) $arrival
+    set group(last)   $pin
   }
 }
-puts [format "flat_clock_pins %s %s %d" $mode $corner $count]
-puts [format "flat_clock_skew %s %s %.3f from %s (%.3f) to %s (%.3f)" $mode $corner \
-  [expr {$latest - $earliest}] $first $earliest $last $latest]
+
+proc spread {name} {
+  upvar #0 $name group
+  if {$group(count) == 0} {
+    return "0 none"
+  }
+  format "%d %.3f from %s (%.3f) to %s (%.3f)" $group(count) [expr {$group(latest) - $group(earliest)}] \
+    $group(first) $group(earliest) $group(last) $group(latest)
+}
+
+foreach name {all top part} {
+  array set $name {count 0 earliest 1e9 latest -1e9 first {} last {}}
+}
+set unmeasured {}
+
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
+  set pin_name [get_full_name $pin]
+  set arrival  [get_property $pin arrival_max_rise]
+  set clocks   [get_property $pin clocks]
+  if {[llength $clocks] == 0 || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unmeasured $pin_name
+    continue
+  }
+
+  set level top
+  if {$::env(DESIGN) eq "dsb_part"} {
+    set level part
+  }
+  foreach instance $::env(PART_INSTANCES) {
+    if {[string match $instance/* $pin_name]} {
+      set level part
+    }
+  }
+  take all $pin_name $arrival
+  take $level $pin_name $arrival
+}
+
+foreach pin_name $unmeasured {
+  puts [format "flat_clock_unmeasured %s %s %s" $mode $corner $pin_name]
+}
+puts [format "flat_clock_pins %s %s %d %d" $mode $corner $all(count) [llength $unmeasured]]
+puts [format "flat_clock_spread %s %s top %s" $mode $corner [spread top]]
+puts [format "flat_clock_spread %s %s part %s" $mode $corner [spread part]]
+puts [format "flat_clock_skew %s %s %s" $mode $corner [spread all]]

@@ -34,10 +34,80 @@ def read_report(path):
 
 
 # -----------------------------------------------------------------------------
+# Bench runs
+# -----------------------------------------------------------------------------
+
+RUN_CYCLES = re.compile(r"^case (\w+): (\d+) cycles,")
+WINDOW_PS  = re.compile(r"^measure_power: window from (\d+) to (\d+) ps$")
+RUNNING    = re.compile(r"^measure_power: running window of (\d+) slots from cycle (\d+) to cycle (\d+), "
+                        r"(\d+) of (\d+) cycles, (\d+) stretches(, open at the end)?$")
+
+
+def read_run(path):
+    run = {}
+    with open(path) as log:
+        for line in log:
+            line = line.rstrip("\n")
+            match = RUN_CYCLES.match(line)
+            if match:
+                run["cycles"] = int(match[2])
+            match = WINDOW_PS.match(line)
+            if match:
+                run["from_ps"], run["to_ps"] = int(match[1]), int(match[2])
+            match = RUNNING.match(line)
+            if match:
+                run["slots"] = int(match[1])
+                run["start"], run["end"] = int(match[2]), int(match[3])
+                run["length"], run["edges"] = int(match[4]), int(match[5])
+                run["stretches"] = int(match[6])
+                run["open_at_end"] = match[7] is not None
+    if "cycles" not in run or "from_ps" not in run:
+        raise ValueError(f"{path}: no bench summary or recorded window")
+    return run
+
+
+def report_windows(arguments):
+    runs = {}
+    for item in arguments.run:
+        name, path = item.split("=", 1)
+        runs[name] = read_run(path)
+
+    failures = 0
+    for name, run in runs.items():
+        print(f"{'power_' + name + '_run_cycles':<36} {run['cycles']}")
+    for item in arguments.window:
+        name, slots = item.split("=")
+        run = runs.get(name)
+        if run is None:
+            raise ValueError(f"no bench run for the windowed workload {name}")
+        if "start" not in run or run["slots"] != int(slots):
+            print(f"power: {name} has no interval with all {slots} slots running")
+            failures += 1
+            continue
+        share = 100.0 * run["length"] / run["cycles"]
+        print(f"{'power_' + name + '_window_slots':<36} {run['slots']}")
+        print(f"{'power_' + name + '_window_start_cycle':<36} {run['start']}")
+        print(f"{'power_' + name + '_window_end_cycle':<36} {run['end']}")
+        print(f"{'power_' + name + '_window_cycles':<36} {run['length']}")
+        print(f"{'power_' + name + '_window_share_pct':<36} {share:.1f}")
+        print(f"{'power_' + name + '_window_stretches':<36} {run['stretches']}")
+        if run["length"] <= 0:
+            print(f"power: {name} has an empty running interval")
+            failures += 1
+        if run["open_at_end"]:
+            print(f"power: {name} still had all {slots} slots running when the run ended")
+        if run["stretches"] != 1:
+            print(f"power: {name} has {run['stretches']} stretches with all {slots} slots running, "
+                  f"only the first was recorded")
+    return failures
+
+
+# -----------------------------------------------------------------------------
 # Ratios
 # -----------------------------------------------------------------------------
 
 def ratios(arguments):
+    failures = report_windows(arguments)
     reports = {}
     for item in arguments.report:
         name, path = item.split("=", 1)
@@ -45,7 +115,6 @@ def ratios(arguments):
     if arguments.reference not in reports:
         raise ValueError(f"no report for the reference {arguments.reference}")
 
-    failures = 0
     for name, (power, annotated) in reports.items():
         figures = (
             ("mw",               1e3 * power["Cells"]),
@@ -77,6 +146,8 @@ def main():
     parser.add_argument("--report", action="append", required=True, help="NAME=REPORT")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--limit", action="append", default=[], help="NAME=PERCENT")
+    parser.add_argument("--run", action="append", default=[], help="NAME=BENCH LOG")
+    parser.add_argument("--window", action="append", default=[], help="NAME=SLOTS that must all run")
     parser.add_argument("--annotated", type=float, default=95.0, help="least annotated share of pins")
     arguments = parser.parse_args()
     try:
