@@ -10,6 +10,8 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/ci.mk
 -include tools/measure.mk
+-include tools/scan.mk
+include tools/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Partition
@@ -56,7 +58,9 @@ clean-part:
 # project's own measurements. Every step runs, and the target fails at the end
 # if any of them failed.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS := signoff-part signoff-top checks check-part check-top-floorplan check-scan check-power check-flat-timing
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-part signoff-top checks check-sram-enables check-part check-top-floorplan check-scan \
+                 check-scan-capture check-power check-flat-timing measure-trees count-cells
 
 .PHONY: signoff signoff-part signoff-top $(filter-out signoff-part signoff-top,$(SIGNOFF_STEPS))
 
@@ -69,28 +73,15 @@ signoff:
 	echo "SIGNOFF STEPS PASSED"
 
 signoff-part: gds-part views-part
-	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/dsb_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract, timing views, netlist, parasitics and constraints of each
-# level, gathered from the last sign-off runs into one folder.
-HANDOFF_DIR := $(BUILD)/handoff
-
 .PHONY: handoff
 
-handoff: gds-part views-part final-top
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/dsb_part $(HANDOFF_DIR)/dsb_top
-	cp $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/views/* $(HANDOFF_DIR)/dsb_part/
-	cp constraints/dsb_part.*.sdc $(HANDOFF_DIR)/dsb_part/
-	cp $(BUILD)/signoff/dsb_part/parasitics/*.spef $(HANDOFF_DIR)/dsb_part/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/dsb_top/
-	cp constraints/dsb_top.*.sdc $(HANDOFF_DIR)/dsb_top/
-	cp $(BUILD)/signoff/dsb_top/layout/*.v $(BUILD)/signoff/dsb_top/parasitics/*.spef $(HANDOFF_DIR)/dsb_top/
-	ls -l $(HANDOFF_DIR)/*
+handoff: gds-part views-part final-top views-top $(HANDOFF_MANIFEST)
