@@ -283,3 +283,15 @@ and each has the run that decided it.
      - Block power run record. The descriptors run's descriptor at a lead of
        31 (dropped) and its packet at a lead of exactly 32 into a sleeping
        partition.
+   * - 5
+     - The statement of work has writes and correlator reads use every port
+       cycle of the snapshot macros. Pilot fields are despread as the chips
+       leave the lane and pilot words are never stored, so a slot's turn
+       has no write or read in 8 of every 64 words.
+     - Minor
+     - Kept as a departure, since storing pilot words would put a snapshot
+       write and read into the pilot loop's latency. The specification
+       states it, with the measured share of port cycles used.
+     - ``make check-sram-enables``: at full load with all 24 slots running
+       each snapshot macro writes in 41.4% of cycles and reads in 18.5 to
+       19.2%, against at most 43.75% each.

@@ -18,10 +18,10 @@ The logic runs on one clock at 115 MHz, set by the read path of the 512-word
 macros at the slow corner (1.08 V, 125 C). Hold is also closed at the fast
 corner.
 
-The sizes and budgets below are planned estimates, derived from the cell
-counts of the statement of work and the macros' abstract sizes. No synthesis
-or layout has been run yet, and each figure is replaced by a measured one in
-the run records once it exists.
+The sizes and budgets were first derived from the cell counts of the
+statement of work and the macros' abstract sizes. Each was replaced by the
+measured figure once synthesis and layout existed, and section 6.6 compares
+the signed-off cell counts with the statement's estimates.
 
 2 Clocks and modes
 ==================
@@ -165,7 +165,13 @@ The spine was first planned at 250 um from the top's estimate of 13,000
 cells at 52% in two bands beside a row of the three macros. The top's logic
 came to about 19,000 placed cells, which filled that spine to 65.7% before
 the scan flip-flops and the clock tree, so the spine is 309.96 um (82 rows).
-The top's cells take 53% of the spine's and channel's rows after routing.
+The top's cells take 57% of the spine's and channel's rows after routing.
+
+The pilot phase CORDIC is held in a region of the spine from 200 to 600 um
+east of the centre line, over the spine's full height. Left to the placer,
+its registers spread over 1.6 mm of the spine, and its two-iteration stage
+paths, which have about 7 ns of logic, crossed long wires. The region holds
+its 342 registers and the 3,236 gates between them at 44% of its area.
 
 The three 64x64 macros could not stay in one row across the middle of the
 spine. Over a macro only TopMetal1 runs north and south, so the nets between
@@ -219,6 +225,30 @@ East        66     ``m_axis_*``                                        across th
 South       36     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,     at the channel
                    ``scan_in``, ``scan_out``
 ==========  =====  ==================================================  ===========================
+
+6.6 Cell counts
+---------------
+
+The statement of work estimates about 81,000 placed cells, 17,000 in each
+partition and 13,000 in the top. The signed-off layouts (partition layout
+run 7, top layout run 27) hold the counts below, without fill, decap and
+antenna cells, as ``make count-cells`` prints them. Synthesized counts leave out the macros. Placed counts add the
+clock trees, the port and repair buffers and the tie cells.
+
+=========  ======  ===========  =======  ========  ==========
+Level      Copies  Synthesized  Placed   Estimate  Placed/est
+=========  ======  ===========  =======  ========  ==========
+Partition  4       23,803       29,463   17,000    1.73
+Top        1       15,087       24,059   13,000    1.85
+All        ..      110,299      141,911  81,000    1.75
+=========  ======  ===========  =======  ========  ==========
+
+``SLOTS`` is 6, the smaller of its two values and the one nearest the
+estimate. The trial synthesis gave 26,984 partition cells at eight slots and
+24,776 at six (run record of the trial synthesis). Placement, the clock tree
+and repair add 5,660 cells to a partition and 8,972 to the top. The excess
+over the estimate has not been broken down by module. The design is neither
+padded nor cut to meet the estimate.
 
 7 Power grid and layers
 =======================

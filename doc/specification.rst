@@ -290,6 +290,17 @@ drains: ``W`` keeps advancing with the write enable low until the last data
 word has been read, and the slot is then free. A macro's enables are low in
 every cycle without an access.
 
+The statement of work has writes and correlator reads use every port
+cycle. This design departs from it. Pilot fields are despread as the chips
+leave the lane, so that the pilot loop's latency holds no snapshot write
+and read, and pilot words are never stored. A slot's turn therefore writes
+and reads no word for 8 of every 64 words of a period, and a macro can be
+written in at most 43.75% of cycles and read in at most 43.75%. With all 24
+slots running in the ``full_load`` run (cycles 595 to 1,406), each
+snapshot macro wrote in 41.4% of cycles and read in 18.5 to 19.2%, since
+the reads trail the writes by ``LAG`` words and had not caught up over
+that interval (``make check-sram-enables``, an RTL run of the bench).
+
 7 Pilot loop in the top
 =======================
 

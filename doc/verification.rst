@@ -185,3 +185,53 @@ pair. The word register takes the old half word in the same edge, and the
 next first chip overwrites the half word, so every word written to the
 snapshot is unchanged. A slot's chips alternate first and second from chip 0
 of each load.
+
+6 Checks on the netlists
+========================
+
+6.1 Scan load, capture and unload
+---------------------------------
+
+The scan capture check (``make check-scan-capture``) simulates the final
+netlist of each level: the partition alone, and the top with its four
+partitions. The bench loads four random patterns into every chain with
+``scan_en`` and ``test_mode`` high at 40 ns, gives two clock pulses
+8.695 ns apart with ``scan_en`` low, and unloads each response while the
+next pattern loads. A script computes the expected response separately,
+from the same netlist and the cells' Liberty functions, by clocking the
+loaded state twice in three-valued logic. The bit order comes from the
+chain description that the tester receives, so the check also tests that
+file. The memories' outputs are unknown in that reference, so flip-flops
+that capture a memory read in either cycle are counted and not compared.
+
+The figures below come from the final netlists of partition layout run 7
+and top layout run 27, with four patterns.
+
+=========  ======  ==========  ===========  ==============  ==============  ============
+Level      Chains  Length      Flip-flops   Bits compared   Bits unknown    Differences
+=========  ======  ==========  ===========  ==============  ==============  ============
+Partition  4       1469-1470   5,878        23,329          183             0
+Top        16      1766-1768   28,268       111,322         1,750           0
+=========  ======  ==========  ===========  ==============  ==============  ============
+
+At the top 27,480 flip-flops were compared in every pattern, 756 in some,
+and 32 in none (the snapshot memories' read registers of ``u_part0``).
+
+The check failed on a partition copy with one scan input moved (3,510
+differing bits), and on copies with one gate changed from NAND to NOR
+(150 bits on the partition, 1 on the top). The chain tracer also stops on
+the copy with the moved scan input.
+
+6.2 Memory enables
+------------------
+
+The memory-enable check (``make check-sram-enables``) runs the bench on the
+RTL in the ``full_load``, ``one_partition`` and ``idle`` cases with a probe
+bound into it, which reads ``A_MEN``, ``A_WEN`` and ``A_REN`` of all 11
+macros and the enable of the clock gate of the register that takes each
+macro's read data. An enabled cycle is a write when ``A_WEN`` is high, and a
+used read when ``A_REN`` is high and the consumer's register takes the word
+at the next edge. Any other enabled cycle, a write and a read in one cycle,
+an unknown value or a failing run fails the check. Holding one snapshot
+macro's ``A_MEN`` high for ten cycles (``SRAM_DEFINES=SRAM_FORCE_ENABLE``)
+fails it with ten faults.

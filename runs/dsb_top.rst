@@ -384,6 +384,18 @@ Run      Corner  Spread   Earliest sink                                   Latest
 27       fast    0.236    ``u_ls_gain`` memory clock, 1.047 ns            ``u_phase_meas.gen_stage[4].z[7]``, 1.283 ns
 =======  ======  =======  ==============================================  ==============================================
 
+The flat timing check (``make check-flat-timing``) had skipped any clock
+pin whose arrival was not a number. It now measures a pin only where a
+clock reaches it with a finite arrival, lists every other pin by name, and
+fails when the count differs from the flip-flops, latches and memories of
+the top's netlist and four times the partition's (28,295: the top's 4,756
+flip-flops, 16 lockup latches and 3 memories, and each partition's 5,878
+flip-flops and 2 memories). An open clock pin reads an arrival of 0, not a
+missing one, so the reach of a clock is tested as well. A copy of the top's
+netlist with one register's clock pin left open failed the check, with
+28,294 of 28,295 pins measured and that pin named. On run 27 all 28,295
+pins were measured in every mode and corner.
+
 In run 27 the partitions' registers (2.733 to 2.918 ns) and the top's
 (2.720 to 3.080 ns) share a median of 2.85 ns at the slow corner. The
 earliest sink is now the gain table's clock pin, and the latest the
