@@ -1,147 +1,279 @@
 .. ===========================================================================
-.. integration.rst : Citadel-DSB notes for chip integration
+.. integration.rst : Citadel-DSB hand-off notes for chip integration
 .. ===========================================================================
 
 =============================
-Citadel-DSB integration notes
+Citadel-DSB hand-off notes
 =============================
 
 1 Block
 =======
 
-``dsb_top`` is delivered as one hardened block of about 3,000 x 1,762 um in
-IHP SG13G2, with its four partitions and eleven SRAM macros inside. It has
-one clock, one asynchronous reset and one supply pair (``VDD`` and ``VSS``).
-The ports, registers and transfer rules are given in the interface
-document, and the floorplan and budgets in the implementation plan. The
-sizes here are planned figures until the first layout exists.
+``dsb_top`` is delivered as one hardened block of 3,457.44 x 2,079.00 um in
+IHP SG13G2, with its four ``dsb_part`` partitions and eleven SRAM macros
+inside. It has one clock, one asynchronous reset, the test ports and one
+supply pair (``VDD`` and ``VSS``). The ports, registers and transfer rules
+are given in the interface document, and the floorplan and budgets in the
+implementation plan. The figures below come from the signed-off layouts,
+partition layout run 7 and top layout run 27, unless a figure names
+another run.
+
+.. image:: layout.png
+   :width: 480
+   :alt: Routed layout of dsb_top
+
+.. image:: partition.png
+   :width: 330
+   :alt: Routed layout of dsb_part
+
+The first picture shows the routed top level with its four partitions, the
+spine and the three 64x64 memories. The second shows one routed partition,
+1,658.40 x 831.60 um, with its two 512x32 snapshot memories at the south
+edge and its pins on the north edge (partition layout run 7).
 
 2 Hand-off views
 ================
 
-The views below are delivered for the top level. They are to be built from a
-clean checkout by ``make handoff`` (planned), which writes them to
-``build/handoff/``. The
-partitions' own views are used only inside the block and are not delivered.
+``make handoff`` writes the views below for each level into
+``build/handoff/``, with a manifest of every file's size, checksum, commit
+and sign-off run. The chip integrates ``dsb_top``. The partition's views
+are delivered too, since the top's own views and netlist refer to them.
 
-==========  ===========================================  ==========
-View        Content                                      Status
-==========  ===========================================  ==========
-GDS         merged layout, partitions and macros in it   planned
-LEF         outline, pins, routing blockages, supplies   planned
-Liberty     timing model, one per corner                 planned
-Netlist     routed Verilog netlist of every level        planned
-SPEF        parasitics of every level, one per corner    planned
-SDC         constraints, one per mode                    planned
-==========  ===========================================  ==========
+==================  =====================================================
+View                Content
+==================  =====================================================
+Database, DEF       final routed layout
+GDS                 merged layout, with the partitions and macros in the top's
+Netlist             final Verilog, with and without supply pins
+LEF                 abstract: outline, pins, blockages and supply pins
+Liberty             timing view at the slow, typical and fast corners
+SPEF                extraction at each of the three corners
+Scan chains         chain description for the tester (section 7)
+SDC                 one file for each mode, resolved after the clock tree
+==================  =====================================================
 
-The corners are listed below. The Liberty and SPEF views are written one
-corner at a time.
+The SDC views hold the port delays as numbers, counted from the mean clock
+arrival of the built tree, and the test ports' levels by case analysis.
+The Liberty views are written one corner a session, from the routed
+layout's extraction. The database is the router's own and OpenROAD cannot
+read it, so other tools read the DEF.
 
-=========  ================  ==============================================
+``make handoff`` in a clean checkout of commit ``329b37b`` wrote 32 files,
+16 a level, 559.2 MB in all, after the release runs of both levels. The
+manifest names that commit and each level's release run: SIGNOFF PASS for
+``dsb_part`` and SIGNOFF FAIL for ``dsb_top`` on its one open item
+(section 9). The hand-off stops on any file missing, left over, or other
+than the one that the sign-off run read.
+
+3 Corners and derates
+=====================
+
+The block was signed off at the corners below, with a derate of 5% early
+and late on cells and nets, and a clock uncertainty of 0.26 ns for setup
+and 0.05 ns for hold.
+
+=========  ================  ===================================================
 Corner     Conditions        Use
-=========  ================  ==============================================
-slow       1.08 V, 125 C     setup, with maximum RC
+=========  ================  ===================================================
+slow       1.08 V, 125 C     setup, with maximum RC (the SRAM views at 125 C)
+typ        1.20 V, 25 C      power, clock skew and slew, nominal RC
 fast       1.32 V, -40 C     hold, with minimum RC (the SRAM views at -55 C)
-=========  ================  ==============================================
+=========  ================  ===================================================
 
-The SDC views are ``func``, ``shift`` and ``capture``. Each sets the test
-ports by case analysis (section 6).
-
-3 Pins and supplies
+4 Pins and supplies
 ===================
 
-Every signal pin is on the west, east or south edge, as listed below. The
-north edge carries supply taps only.
+4.1 Signal pins
+---------------
 
-==========  =====  ================================================================
-Edge        Pins   Ports
-==========  =====  ================================================================
-West        36     ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
-East        66     ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
-South       36     ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-==========  =====  ================================================================
+Every signal pin is on the west, east or south edge. The north edge carries
+supply taps only. The pins are placed as listed below, with coordinates
+from the block's lower left corner.
 
-The west and east pins lie across the 250 um of the spine, at the middle of
-their edges. The south pins lie at the 40 um channel in the middle of the
-south edge.
+==========  =====  ==================  ====================================================
+Edge        Pins   Layer               Ports and place
+==========  =====  ==================  ====================================================
+West        36     Metal3              ``s_axis_*``, y = 936.6 to 1,015.6 um
+East        66     Metal3              ``m_axis_*``, y = 1,011.4 to 1,085.3 um
+South       36     Metal2 and Metal4   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+                                       ``scan_in``, ``scan_out``, x = 1,708.8 to 1,748.2 um
+==========  =====  ==================  ====================================================
 
-Power enters on TopMetal2 at twelve taps on the core ring, three ``VDD`` and
-three ``VSS`` on each of the north and south edges. The block routes signals
-up to TopMetal1 and uses TopMetal2 for its supply straps, so the chip must not
-route over it on those layers. The block meets its share of the drop limit
-(1.0% for the top, 0.6% for a partition, 1.6% in all at full-load power) with
-the taps held at the nominal supply.
+The west and east pins lie across the spine, and the south pins at the
+40 um channel between the two south partitions. ``clk`` is on Metal4 at
+x = 1,716.5 um. The scan pins alternate between Metal2 and Metal4, and the
+other south pins are on Metal2.
 
-4 Clock and reset
-=================
+4.2 Supplies
+------------
 
-The clock and reset requirements are listed below.
+Power enters on TopMetal2 at twelve taps of 10 x 10 um on the core ring,
+three ``VDD`` and three ``VSS`` on each of the north and south edges, at
+x = 20.4, 1,736.7 and 3,437.0 um (``VDD``) and 35.4, 1,716.8 and
+3,422.0 um (``VSS``). The chip connects its grid to all twelve. The block
+routes signals up to TopMetal1 and uses TopMetal2 for its supply straps,
+so the chip must not route across it on TopMetal1 or TopMetal2.
+
+The drop limit is 2% per rail at 1.25 times full-load power. The block's
+own drop from the taps to its cells is given below, and the rest of the
+limit is left to the chip's grid up to the taps.
+
+============================================  ==============  ==============
+Power                                         Block's drop    Left to chip
+============================================  ==============  ==============
+Sign-off workload (48.5 mW)                   0.36%           --
+Full load, all 24 slots running (101 mW)      0.75%           --
+1.25 times full load (126 mW)                 0.94%           1.06%
+============================================  ==============  ==============
+
+The figures are ``VDD``'s, the larger rail. The first row is sign-off's
+analysis of the top (0.32%) plus the partition (0.040%). The other two
+scale it by power, since the drop analysis ran on the whole-run average
+(block power run record, section 3.1).
+
+5 Clock
+=======
+
+The clock enters at ``clk`` on the south edge. The top's tree drives the
+partitions' clock pins, the three 64x64 memories and the top's registers,
+and each partition's own tree drives its registers and snapshot memories.
+The insertion delay from ``clk`` to the registers, which the chip's tree
+must allow for, is given in the block's Liberty views as below (clock tree
+path at the smallest input slew).
+
+=========  ===============================  ==============================
+Corner     Insertion delay, top's view      Spread over all registers
+=========  ===============================  ==============================
+slow       2.285 to 2.676 ns                0.487 ns
+typ        1.456 to 1.703 ns                not measured
+fast       0.967 to 1.147 ns                0.236 ns
+=========  ===============================  ==============================
+
+The spread is that of flat timing over the clock pins of every register
+and memory of both levels, with both levels' extractions. The chip's clock
+uncertainty (jitter and the chip's own skew at ``clk``) must stay within
+the 0.26 ns of setup and 0.05 ns of hold that the block was closed with.
+
+6 Port budgets, reset and test mode
+===================================
+
+6.1 Budgets
+-----------
+
+The block's port budgets are listed below. Input and output delays count
+from the mean clock arrival at the block's registers once the tree is
+built, so the chip's launching and capturing registers must be balanced to
+that arrival.
 
 ==========================  ======================================================
 Item                        Requirement
 ==========================  ======================================================
 ``clk`` in func, capture    8.695 ns (115 MHz)
 ``clk`` in shift            40 ns (25 MHz)
-Uncertainty                 at most 0.26 ns for setup and 0.05 ns for hold, with
-                            jitter and the chip's own skew included
 West inputs                 valid no later than 4.3 ns after the clock edge, held
-                            to the edge, both counted from the mean clock arrival
-                            at the block's port registers
-East outputs                3.5 ns of the cycle are left for the receiver, counted
-                            the same way
+                            to the edge
+East outputs                3.5 ns of the cycle are left for the receiver, held
+                            to the edge
+Scan ports                  3.0 ns in func and capture, 10 ns in shift
+``rst_n``                   8.4 ns from the pin to every reset pin, no hold check
 Drive and load              as an ``sg13g2_buf_4`` and 10 fF at each port
-``rst_n`` assertion         at any time, asynchronous
-``rst_n`` release, func     at any time, synchronized inside the block
-``rst_n`` release, test     synchronous to ``clk``, timed from the pin
 ==========================  ======================================================
 
-The block's clock insertion delay, to be balanced by the chip's tree, is
-given in its Liberty views. In functional mode the first beat accepted after
-reset is the one sampled at the third rising edge of ``clk`` after ``rst_n``
-rises. With ``test_mode`` high it is the one sampled at the first.
+6.2 Reset
+---------
 
-5 Required source and sink behaviour
-====================================
+``rst_n`` may be asserted at any time. In functional mode its release is
+synchronized inside the block by two flip-flops, so it may come at any
+time, and the first beat accepted after reset is the one sampled at the
+third rising edge of ``clk`` after ``rst_n`` rises. With ``test_mode`` high
+the synchronizer is bypassed, the pin drives the reset tree directly, and
+``rst_n`` may change only while the clock is held.
 
-The block assumes the behaviour below of the window memory controller at its
-west edge and the decoder at its east edge. The rules come from the
+6.3 Test mode
+-------------
+
+The test ports select the modes ``func``, ``capture`` and ``shift`` by case
+analysis, as given in the interface document, section Test mode. In
+functional use ``scan_en`` and ``test_mode`` are tied low. ``capture`` runs
+at 8.695 ns for launch-and-capture tests at speed, and ``shift`` at 40 ns.
+The SRAM macros are not on the chains, and their built-in test ports are
+tied inactive inside the block.
+
+7 Scan chains
+=============
+
+Every flip-flop is on one of 16 scan chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chain ``i`` starts in chain ``i mod 4`` of partition
+``i / 4``, passes a lockup latch where it leaves the partition, and ends
+in the top's own registers. The chains hold 1,766 to 1,768 flip-flops, so
+a load takes 1,768 shift cycles, 70.7 us at 40 ns.
+
+A test holds ``test_mode`` and ``rst_n`` high throughout and shifts with
+``scan_en`` high. It lowers ``scan_en`` with the clock low and gives two
+clock pulses 8.695 ns apart, to launch and capture at the system cycle. It
+then raises ``scan_en`` and unloads the response while the next pattern
+loads. Other inputs stay constant, and the expected response depends on
+their levels. The tester masks the flip-flops that capture an SRAM read.
+
+``make scan-chains`` writes each level's chain description into
+``build/scan_chains``: the chain ports and lengths, the flip-flops and
+lockup latches in shift order, any inversion and the test pin levels.
+
+8 Interface rules
+=================
+
+The block assumes the behaviour below of the window memory controller at
+its west edge and the decoder at its east edge. The rules come from the
 interface document, which gives the outcome of breaking them.
 
-1. During a pass, chip beats come exactly once every ``SLOTS/2`` cycles (3 in
-   this build, with six slots). Descriptor and configuration words use only the cycles
-   between them.
-2. After the last chip of any packet, at least two more chip beats follow at
-   the same interval.
+1. During a pass, chip beats come exactly once every ``SLOTS/2`` cycles (3
+   in this build, with six slots). Descriptor and configuration words use
+   only the cycles between them.
+2. After the last chip of any packet, at least two more chip beats follow
+   at the same interval.
 3. After every reset the whole gain table (64 rows) is written before the
    first descriptor. ``K`` returns to 22 and is written again if another
    value is in use.
 4. A descriptor's five words all arrive at least 32 chip beats before the
-   chip beat that carries its start chip, or the top drops it, and a slot is loaded again only after the previous packet's
-   last symbol (``m_axis_tlast``) has left the east port.
-5. The capture chip index is counted from the first chip beat accepted after
-   reset.
-6. Descriptor and configuration packets are not interleaved with each other,
-   since a cut packet is dropped.
+   chip beat that carries its start chip, or the top drops it. A slot is
+   loaded again only after the previous packet's last symbol
+   (``m_axis_tlast``) has left the east port.
+5. The capture chip index is counted from the first chip beat accepted
+   after reset.
+6. Descriptor and configuration packets are not interleaved with each
+   other, since a cut packet is dropped.
 7. The decoder takes every east beat. There is no backpressure, and a beat
    comes at most once in any two cycles.
 
-6 Test mode and scan
-====================
+9 Known limitations and misses
+==============================
 
-The test ports select the modes ``func``, ``capture`` and ``shift`` by case
-analysis, as given in the interface document, section Test mode. In
-functional use ``scan_en`` and ``test_mode`` are tied low. ``capture`` runs at
-8.695 ns for launch-and-capture tests at speed, and ``shift`` at 40 ns.
+The items below are open, were met with little margin, or depart from the
+statement of work. Each is described in the run records or the document
+named.
 
-Every flip-flop is on one of 16 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chain ``i`` runs through chain ``i mod 4`` of partition
-``i / 4`` and a segment of the top's own registers. A chain is expected to
-hold somewhat over 850 flip-flops, so a load takes about 34 us at 40 ns. The
-clock gates are open while ``scan_en`` is high. With ``test_mode`` high the
-reset synchronizer is bypassed, so the tester controls the reset from the
-``rst_n`` pin. The SRAM macros are not on the chains, and their built-in test
-ports are tied inactive inside the block.
-
-The scan insertion and the chain lengths are planned and will be reported
-with the first netlist.
+==============================================  ===============================================================
+Item                                            State
+==============================================  ===============================================================
+Register comparison of the top with its RTL     open in ``signoff/pending`` (``dsb_top:rtl:registers``): the
+                                                sign-off command reads the CORDIC's unpacked stage arrays in
+                                                reverse and reports 231 registers; equivalence of the
+                                                synthesized top with the RTL stands in
+Top hold slack                                  +0.086 ns at the fast corner, on a scan path into
+                                                ``u_ls_update``
+Top setup slack                                 +0.579 ns, set by the CORDIC's stage logic (two iterations a
+                                                stage)
+Clock spread across the hierarchy               0.487 ns at the slow corner against 0.7 ns, not measured at the
+                                                typical corner
+Top clock slew                                  141 ps at the typical corner against 150 ps, at a register of
+                                                the gain queue
+Snapshot port use                               below the statement of work's every port cycle, by design:
+                                                pilot words are never stored (specification, section 6.2)
+Cell count                                      141,911 placed cells against the statement's estimate of about
+                                                81,000 (implementation plan, section 6.6)
+Mutant survivors                                seven, none visible at a port by the reasoning in the
+                                                verification plan, section 5.1
+Scan capture                                    flip-flops that capture a memory read are masked, 183 bits of
+                                                23,512 in the partition and 1,750 of 113,072 at the top
+Hand-off database                               the ``.odb`` is the router's own; OpenROAD reads the DEF
+==============================================  ===============================================================

@@ -170,3 +170,101 @@ the first whole run of section 2.2, since the clone was taken before that
 row was added. Every figure that both levels' sign-off runs printed equals
 the one of the runs in the working tree, so the flow rebuilt the same
 layouts from the committed files.
+
+4 Closure and release 1.0
+=========================
+
+4.1 Partition
+-------------
+
+The partition's layout did not change (layout run 7, the same DEF). With
+the bench's twelfth run, ``long_packet``, its full run in the working tree
+printed the line below and wrote the same figures to the record.
+
+::
+
+   SIGNOFF PASS dsb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+4.2 Top level
+-------------
+
+Top layout run 27 was first judged by a run of the recorded checks (bench,
+size, placement, slack, constraints, exceptions, power, routing and goals)
+with ``--record``. Power read 4.71 mW in a first such run, since the
+partition's GDS had been written again and the command then counted the
+partition at its Liberty view alone. Once the partition's full run had
+read that GDS, the run gave 48.52 mW and its figures were recorded: setup
++0.579 ns, hold +0.086 ns, 512,122 um2 of cells and 2.75 m of wire.
+
+The configuration no longer lists the CORDIC's registers as retimed, and
+``signoff/pending`` holds the row ``dsb_top:rtl:registers`` (README,
+section Status). A normal full run therefore ends SIGNOFF OPEN.
+
+4.3 Release runs from a clean checkout
+--------------------------------------
+
+A fresh clone of commit ``329b37b`` with an empty ``build/`` folder ran
+``make signoff-part signoff-top SIGNOFF_FLAGS=--release`` and then ``make
+handoff``. A first attempt with ``--release --record`` stopped at once,
+since the command takes the record only from a run of its own. Both levels
+were synthesized and laid out again, and their DEF files equal the working
+tree's byte for byte. The release runs ended as below.
+
+::
+
+   SIGNOFF PASS dsb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dsb_top (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, faults
+
+The top's one failure is the open row: 231 of 4,755 registers' next states
+differ from the RTL, all in ``u_phase_meas``, which the command reads in
+reverse. The record check compared 18 figures at the partition and 20 at
+the top, and all lay within 2% of ``runs/signoff.csv``. The kit's extra DRC
+rules are left out of a release of over 10,000 cells. The top's release
+run took 80 minutes, most of it in DRC, LVS and the register comparison.
+
+The main figures of the top's last full run before the closure (layout
+run 19) and of the release run are listed below.
+
+==================================  ==============  ==============
+Figure                              Layout run 19   Layout run 27
+==================================  ==============  ==============
+Setup slack, every mode and corner  +0.267 ns       +0.579 ns
+Hold slack, every mode and corner   +0.108 ns       +0.086 ns
+Clock skew (typical corner)         0.201 ns        0.343 ns
+Largest clock slew (typical)        68 ps           141 ps
+Power on the full-load workload     48.34 mW        48.52 mW
+Static IR drop                      0.32%           0.32%
+Cell area                           491,557 um2     512,122 um2
+Mutants caught, all and control     90%, 100%       93.3%, 100%
+Coverage, lines and branches        99.5%, 98.3%    99.5%, 98.7%
+==================================  ==============  ==============
+
+The clock skew that the command reports at the top's own registers rose
+from 0.201 to 0.343 ns, and the largest clock slew from 68 to 141 ps
+against a limit of 150 ps, at a register of the gain queue. Both came with
+run 27's clock tree and its delay at the partitions' pins, and were not
+examined further.
+
+4.4 Own checks
+--------------
+
+The project's own checks ran in the working tree on the same layouts, with
+the extraction of the top's slack run of layout run 27, and all passed.
+
+========================  ====================================================
+Step                      Result
+========================  ====================================================
+``checks``                pilot loop 29 cycles, update margin 40 cycles,
+                          no unknown control output, 99.73% gated
+``check-sram-enables``    0 faults in 11 macros and 3 workloads
+``check-part``            floorplan check passed
+``check-top-floorplan``   floorplan check passed, 57.1% of the rows
+``check-scan``            4 and 16 chains shifted through
+``check-scan-capture``    23,329 and 111,322 captured bits, none differ
+``check-power``           idle 7.1%, one partition 18.0% (block power run 4)
+``check-flat-timing``     setup +0.579 ns, hold +0.086 ns, spread 0.487 ns,
+                          28,295 of 28,295 clock pins
+``measure-trees``         reset 5 levels, 0.173 ns; scan enable 7 levels,
+                          0.181 ns
+``count-cells``           141,911 placed cells in all
+========================  ====================================================
