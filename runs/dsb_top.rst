@@ -279,12 +279,12 @@ Run  Change                                            Stage reached   WNS     H
 ===  ================================================  ==============  ======  ======  ========  ===  =======  =====
 20   CORDIC region from -650 to -250                   global route    +0.436  +0.149  4         --   --       --
 21   CORDIC region from +200 to +600                   global route    +0.448  +0.143  --        --   --       --
-22   pilot selection -500 to -100, CORDIC -100 to +300 global route    --      --      37,435    --   --       --
+22   pilot selection and CORDIC regions at the centre  global route    --      --      37,435    --   --       --
 23   CORDIC region from -450 to -50                    global route    +0.204  +0.137  7         --   --       --
 24   CORDIC and the update's products, +150 to +750    global route    --      --      1,234     --   --       --
 25   CORDIC region from -200 to +200                   global route    --      --      1,659     --   --       --
 26   run 21 with 0.35 ns of setup margin in repair     GDS             +0.353  +0.104  3         0    --       --
-27   run 26 with buffers at the partitions' clock pins GDS             +0.583  +0.096  3         0    512,122  57.1%
+27   run 26 with delay at the partitions' clock pins   GDS             +0.583  +0.096  3         0    512,122  57.1%
 ===  ================================================  ==============  ======  ======  ========  ===  =======  =====
 
 6.1 Setup
