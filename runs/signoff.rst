@@ -249,7 +249,9 @@ examined further.
 --------------
 
 The project's own checks ran in the working tree on the same layouts, with
-the extraction of the top's slack run of layout run 27, and all passed.
+the extraction of the top's slack run of layout run 27, and all passed. The
+same steps then ran in the clean checkout on its rebuilt layouts, with the
+extraction of its release runs, and every figure below came out the same.
 
 ========================  ====================================================
 Step                      Result
