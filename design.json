@@ -57,7 +57,7 @@
       "+case=drain_reload",
       "+case=reset_func",
       "+case=reset_test_mode",
-      "+case=gain_corners",
+      "+case=gain_table",
       "+case=long_packet"
     ]
   },

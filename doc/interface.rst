@@ -161,7 +161,7 @@ in bits [15:0], and the data words follow. The registers are listed below.
 Address             Words  Register                                      After reset
 ==================  =====  ============================================  =============
 0x0000              2      drift shift ``K``, data bits [4:0]             22
-0x1000 + n          3      gain row ``n``, n = 0 to 63                    invalid
+0x1000 + n          3      gain row ``n``, n = 0 to 63                    zero gains
 ==================  =====  ============================================  =============
 
 ``K`` sets how fast the chip timing follows the carrier frequency (the
@@ -184,9 +184,15 @@ after its last word is accepted. No pilot is taken into the least-squares
 update in that cycle, so a row write never waits and is never lost. An
 update reads either the whole old row or the whole new row.
 
-Any reset invalidates the whole gain table. The source must write all 64
-rows after a reset and before the first descriptor. Symbols of a packet whose
-updates read a row not written since the reset are undefined.
+A row that has not been written since the last reset reads as zero gains
+(alpha, beta and gamma all 0), whatever the gain memory holds. An update that
+reads such a row adds zero corrections, so the slot keeps its polynomial as
+it was before that pilot. The slot's symbols stay defined and are the same in
+every run. Any reset returns every row to zero gains, and a row written after
+the reset reads as written. For a row not yet written, the old row of the
+rule above is zero gains. Only written rows refine a slot's polynomial, so
+the source normally writes all 64 rows after each reset, before the pilots
+that read them.
 
 3.5 Packet framing
 ------------------
@@ -279,7 +285,7 @@ Slots                         all free
 Queues and packets in parse   empty, partial packets dropped
 Capture chip index            0, carried by the first accepted chip beat
 ``K``                         22
-Gain table                    invalid, reloaded by the source
+Gain table                    every row zero gains until written
 Symbols in flight             lost
 ============================  ==========================================
 
@@ -366,7 +372,8 @@ order is free.
      - Accepted as a chip. The packet goes on.
    * - Gain-row write while an update reads the same row
      - The update sees the whole old row or the whole new row, which one is
-       free.
+       free. The old row of a row not yet written since the reset is zero
+       gains.
    * - Gain-row write during a burst of pilots
      - Written in the cycle after its last word. No row is lost.
    * - Write of ``K`` while slots are busy
@@ -379,5 +386,6 @@ order is free.
    * - Symbols of different slots at the east port
      - The order between slots is free. Each slot's symbols stay in index
        order.
-   * - Descriptor after a reset, before the gain table is reloaded
-     - Not allowed. The symbols of its packet are undefined.
+   * - Descriptor after a reset, before some or all gain rows are written
+     - Accepted as usual. Each update that reads a row not yet written adds
+       zero corrections, and the packet's symbols are defined.

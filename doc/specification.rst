@@ -336,9 +336,17 @@ The angle table is ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
 
 ``ls_gain`` row ``n`` holds three unsigned 21-bit gains for the ``n``-th
 pilot of a packet (n saturates at 63): alpha in bits [20:0], beta in
-[41:21] and gamma in [62:42]. Bit 63 is zero. Any reset invalidates the gain
-table. The host must reload it before the first descriptor after a reset.
-An update reads a whole old row or a whole new row.
+[41:21] and gamma in [62:42]. Bit 63 is zero. An update reads a whole old row
+or a whole new row.
+
+A row that has not been written since the last reset reads as zero gains,
+so the update of section 7.4 gives ``dphi``, ``dfreq`` and ``drate`` of 0 and
+the slot's polynomial stays as it was. The residual set (m >= 1) is formed
+and sent as usual. The memory keeps its contents over a reset and powers up
+unknown, so ``ls_update`` holds one flag per row, cleared by reset and set
+when the row is written, and forces the gain read to zero while the flag of
+the row read is clear. The flag is read in the same cycle as the memory, so a
+read sees the row and its flag from the same side of any write.
 
 7.4 Least-squares update
 ------------------------
@@ -420,7 +428,8 @@ functional mode the first beat accepted is the one sampled at the third
 rising edge of ``clk`` after ``rst_n`` rises. In ``test_mode`` it is the one
 sampled at the first rising edge. A reset clears every slot, queue and
 counter, restarts the capture chip index at zero, returns ``K`` to 22 and
-invalidates the gain table.
+returns every gain row to zero gains (section 7.3). The gain memory itself
+is not cleared.
 
 11 Timing targets
 =================
@@ -521,4 +530,19 @@ Commit       Change and reason
              changes: the netlist has the same cells, 28 registers of seven
              port arrays take new names, and the equivalence chain of ``make equiv-release`` proves the top's RTL
              equal to release 1.0's (verification plan, section 7).
+Release 1.2  In ``ls_update``, a gain row that has not been written since the
+             last reset reads as zero gains (section 7.3). A register of 64
+             flags, one per row in eight clock-gated groups of eight, is
+             cleared by reset and set by the row's write, and the register
+             that takes the gain read is loaded with zeros while the flag of
+             the row read is clear. Writes, their timing and the read of a
+             written row are unchanged. Reason: the gain memory keeps its
+             contents over a reset and powers up unknown. In a chip, a pass
+             started before the table was rewritten ran the least-squares
+             loop on whatever the memory held at power-up, so its symbols were
+             undefined, and in gate-level simulation the memory's unknown
+             values could reach the east port. The change goes into the
+             routed top as an engineering change order (ECO) on release 1.1's
+             database. The partition, every port, the memories and the other
+             units of the top are unchanged.
 ===========  ==================================================================

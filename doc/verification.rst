@@ -62,7 +62,8 @@ Bits       Field
 3 Runs
 ======
 
-The bench takes ``+case=NAME``. The runs are listed below.
+The bench takes ``+case=NAME``. The runs are listed below, and section 3.1
+gives the sign-off list.
 
 ===================  ==========================================================
 Case                 Content
@@ -79,6 +80,10 @@ Case                 Content
 ``reset_test_mode``  the same in ``test_mode``
 ``gain_corners``     gain rows with random low bits, rows rewritten back to back during a pilot burst, phase products and residual steps on rounding edges, over-long packets
 ``long_packet``      one slot of partition 0 with a packet of 147 periods, symbol indices up to 1028, pilot count and gain row saturated at 63
+``gain_unwritten``   no configuration packet at all, six slots over the four partitions with packets of 2 to 11 periods, every update reading zero gains from rows 0 to 11
+``gain_partial``     rows 0 to 7 written, six slots with packets of 7 to 12 periods whose pilots 8 and later read zero gains
+``gain_rewrite``     the full table and four packets, a reset in mid-packet, then 32 rows written again from the first accepting cycle, a packet of 64 periods that reads every row and three short ones
+``gain_table``       ``gain_corners``, ``gain_unwritten``, ``gain_partial`` and ``gain_rewrite`` one after the other, each after its own reset
 ===================  ==========================================================
 
 Each descriptor that a run expects to be accepted leads its start chip by at
@@ -95,6 +100,58 @@ the start chip, which arrives 8 beats after the descriptor. A window that has
 not refilled by then gives other symbols. The dropped descriptor ends in the
 cycle after a chip beat and the accepted one in the cycle before a chip beat,
 so that a chip index one beat off in either direction changes an outcome.
+
+3.1 Gain rows not written since reset
+-------------------------------------
+
+A gain row that has not been written since the last reset must read as zero
+gains (specification, section 7.3). The gain memory keeps its contents over a
+reset, so a masked read and an unmasked one differ only where the row holds
+something else. A two-state simulator (Verilator) starts the memory at zero,
+so there only ``gain_rewrite`` and ``gain_table`` tell the two apart, by the
+rows that they leave unwritten after a reset. In a four-state simulator the
+memory starts unknown, and ``gain_unwritten`` and ``gain_partial`` show an
+unmasked read as unknown symbols. The runs on release 1.1's RTL, which has no
+mask, are listed below.
+
+===================  ===================  ==========================================
+Case                 Simulator            Result on release 1.1's RTL
+===================  ===================  ==========================================
+``gain_unwritten``   four-state           fail, unknown I and Q on all 259 symbols
+``gain_partial``     four-state           fail, unknown I and Q on 70 of 399 symbols
+``gain_rewrite``     two-state            fail, 501 check failures
+``gain_table``       two-state            fail, 808 check failures
+``gain_unwritten``   two-state            pass
+``gain_partial``     two-state            pass
+===================  ===================  ==========================================
+
+The case generator replays the packets of each of these cases with the
+unwritten rows holding the full table's values (in ``gain_table``, the values
+that the memory still holds) and fails unless their symbols change. In
+``gain_rewrite`` this holds for each group of eight rows on its own. The rows
+that ``gain_rewrite`` writes again are four of every eight, at offsets 0, 1,
+3 and 6 within the group, turned by one row from each group to the next, so
+that a row or group number with one bit wrong names a row of the other half.
+The rows below 32 are written from the first cycle that the port accepts
+after the reset, and the others while the packets run, before their pilots.
+
+``gain_unwritten`` and ``gain_partial`` release the first reset for six
+cycles and assert it again before any traffic. A simulator that starts every
+register at zero never sees the first reset fall, because the synchronizer's
+output is already low, and a register whose clock is gated off in reset then
+keeps zero instead of its reset value. The drift shift ``K`` and the flags of
+written rows are such registers. ``gain_unwritten`` writes no ``K``, so it
+also checks the reset value 22. The twelve earlier runs write ``K`` and the
+rows that they read before the first descriptor of the run, and
+``gain_rewrite`` reads unwritten rows only after its reset in mid-run, so
+none of them depends on a second reset.
+
+The sign-off command takes at most twelve runs of the bench. Its list holds
+``gain_table`` in place of ``gain_corners``, so that the sign-off bench,
+coverage and mutant checks see all four gain cases, and ``make
+sim-verilator`` runs each of them alone as well. Inside ``gain_table`` the
+memory keeps the rows of ``gain_corners`` over the resets, so the rows that
+``gain_unwritten`` and ``gain_partial`` leave unwritten hold values there.
 
 4 Figures
 =========
@@ -116,7 +173,10 @@ Figure                                 Meaning
 The sign-off mutant check of each level draws 30 mutants over all modules
 and 20 more in control logic. The figures below come from its run of the
 design, bench, coverage and mutants groups of ``signoff/dsb_top.toml`` and
-``signoff/dsb_part.toml`` on this revision, with the twelve runs of section 3.
+``signoff/dsb_part.toml``, with the twelve runs of the sign-off list (section
+3.1). The top's row is from the revision with the rows-written flags of the
+gain table, and the partition's from release 1.1, whose partition is the
+same.
 
 =========  ===========  =============  =================
 Level      All modules  Control logic  Proved equivalent
@@ -128,6 +188,12 @@ Partition  26 of 30     19 of 20       1
 The ``long_packet`` run catches bit 8 of the correlator's symbol index stuck
 at 0, which no shorter run reaches. Its first symbol of index 256 leaves
 about 15,000 cycles into the run.
+
+The top's draw holds one mutant of the rows-written flags: the group select
+of rows 16 to 23 inverted. Those flags are then set by writes to the other
+groups, so a run that writes the whole table cannot see it. ``gain_table``
+catches it in its ``gain_rewrite`` part, at cycle 22,754, where the packet of
+64 periods reads an unwritten row of that group.
 
 5.1 Survivors
 -------------

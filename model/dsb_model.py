@@ -370,11 +370,11 @@ class SlotModel:
     def gain(self, row, pilot_line):
         if row in self.rows:
             return self.rows[row]
+
+        # A row not written since the reset reads as zero gains
         writes = self.epoch.gain_writes.get(row, [])
         before = [value for write_line, value in writes if write_line <= pilot_line]
-        if not before:
-            raise StimulusError(f"gain row {row} read at line {pilot_line} before it was loaded")
-        value = before[-1]
+        value = before[-1] if before else 0
         for write_line, other in writes:
             if pilot_line < write_line <= pilot_line + GAIN_READ_CYCLES and other != value:
                 raise StimulusError(f"gain row {row} rewritten at line {write_line} while read near line {pilot_line}")

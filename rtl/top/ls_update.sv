@@ -40,6 +40,8 @@ module ls_update
 
   localparam int TAG_STAGES = 3;
   localparam int GAIN_BITS  = 6 + 64;
+  localparam int ROWS       = 64;
+  localparam int GROUP_ROWS = 8;
 
   // ===========================================================================
   // Slot tags until the sums read
@@ -243,14 +245,16 @@ module ls_update
   assign count      = row[5:0];
   assign count_next = (count == 6'd63) ? 6'd63 : count + 6'd1;
 
-  logic        valid6;
-  logic [4:0]  slot6;
-  logic        first6;
-  logic [5:0]  count6;
-  logic [15:0] e_prev6;
-  logic [15:0] dphi_prev6;
-  logic [25:0] dfreq_prev6;
-  logic        clk_stage6;
+  logic            valid6;
+  logic [4:0]      slot6;
+  logic            first6;
+  logic            row_known6;
+  logic [ROWS-1:0] row_written;
+  logic [5:0]      count6;
+  logic [15:0]     e_prev6;
+  logic [15:0]     dphi_prev6;
+  logic [25:0]     dfreq_prev6;
+  logic            clk_stage6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,6 +274,7 @@ module ls_update
   always_ff @(posedge clk_stage6) begin
     slot6       <= slot5;
     first6      <= first5;
+    row_known6  <= row_written[count];
     count6      <= count_next;
     e_prev6     <= row[21:6];
     dphi_prev6  <= row[37:22];
@@ -310,6 +315,35 @@ module ls_update
   assign gain_write = gain_pending && !valid5;
   assign gain_addr  = valid5 ? count : gain_head[69:64];
 
+  // Rows written since reset, eight clock gates of eight rows each. The
+  // memory's contents are unknown after power-up and kept over a reset, so
+  // a row that has not been written since then reads as zero gains.
+  logic [GROUP_ROWS-1:0] row_bit;
+
+  assign row_bit = GROUP_ROWS'(1) << gain_head[66:64];
+
+  for (genvar g = 0; g < ROWS / GROUP_ROWS; g++) begin : gen_row_written
+    logic write_group;
+    logic clk_rows;
+
+    assign write_group = gain_write && (gain_head[69:67] == 3'(g));
+
+    clock_gate u_cg_rows (
+      .clk       (clk),
+      .enable    (write_group),
+      .scan_en   (scan_en),
+      .gated_clk (clk_rows)
+    );
+
+    always_ff @(posedge clk_rows or negedge rst_n) begin
+      if (!rst_n) begin
+        row_written[g*GROUP_ROWS +: GROUP_ROWS] <= '0;
+      end else begin
+        row_written[g*GROUP_ROWS +: GROUP_ROWS] <= row_written[g*GROUP_ROWS +: GROUP_ROWS] | row_bit;
+      end
+    end
+  end
+
   ls_ram u_ls_gain (
     .clk        (clk),
     .write_en   (gain_write),
@@ -327,7 +361,7 @@ module ls_update
   );
 
   always_ff @(posedge clk_gain_pins) begin
-    gain_pins <= gain_read_data[62:0];
+    gain_pins <= row_known6 ? gain_read_data[62:0] : 63'd0;
   end
 
   assign unused_gain_bit = gain_read_data[63];
