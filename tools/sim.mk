@@ -12,7 +12,8 @@ SIM_RUN_DIR  ?= $(SIM_ROOT)
 SIM_PERIOD   ?= 8.695
 SIM_SEED     ?= 1
 SIM_CASES    ?= full_load single_slot staggered one_partition idle limits \
-                descriptors drain_reload reset_func reset_test_mode gain_corners long_packet
+                descriptors drain_reload reset_func reset_test_mode gain_corners long_packet \
+                gain_unwritten gain_partial gain_rewrite gain_table
 
 # Sources as design.json lists them
 SIM_DESIGN   ?= $(SIM_ROOT)/design.json
