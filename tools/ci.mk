@@ -151,10 +151,10 @@ ci-checks: checks
 
 .PHONY: check-top-floorplan
 
-check-top-floorplan: $(TOP_DIR)/7_route.def
-	TOP_DB=$(TOP_DIR)/7_route.odb $(LAYPNR) -exit -log $(TOP_DIR)/floorplan_check.log \
-	  scripts/check_top_floorplan.tcl > /dev/null || { grep -E "FAIL" $(TOP_DIR)/floorplan_check.log; exit 1; }
-	grep -E "^(PASS|FAIL)|CHECK" $(TOP_DIR)/floorplan_check.log
+check-top-floorplan: $(SIGNED_TOP_DIR)/7_route.def
+	TOP_DB=$(SIGNED_TOP_DIR)/7_route.odb $(LAYPNR) -exit -log $(SIGNED_TOP_DIR)/floorplan_check.log \
+	  scripts/check_top_floorplan.tcl > /dev/null || { grep -E "FAIL" $(SIGNED_TOP_DIR)/floorplan_check.log; exit 1; }
+	grep -E "^(PASS|FAIL)|CHECK" $(SIGNED_TOP_DIR)/floorplan_check.log
 
 # -----------------------------------------------------------------------------
 # The top's RTL against an earlier release's, through their netlists

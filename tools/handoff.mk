@@ -37,9 +37,6 @@ HANDOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 $(PART_DIR)/final.odb: $(PART_DIR)/final.def
 	test -f $@
 
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.def
-	test -f $@
-
 # -----------------------------------------------------------------------------
 # Copies
 # -----------------------------------------------------------------------------
@@ -66,10 +63,10 @@ $(eval $(call handoff_copy,dsb_part,dsb_part.gds,$(PART_DIR)/final.gds))
 $(foreach view,$(PART_VIEW_FILES) $(PART_DIR)/views/dsb_part.lef,\
   $(eval $(call handoff_copy,dsb_part,$(notdir $(view)),$(view))))
 
-$(eval $(call handoff_copy,dsb_top,dsb_top.odb,$(TOP_DIR)/7_route.odb))
-$(eval $(call handoff_copy,dsb_top,dsb_top.def,$(TOP_DIR)/final.def))
-$(eval $(call handoff_copy,dsb_top,dsb_top.gds,$(TOP_DIR)/final.gds))
-$(foreach view,$(TOP_VIEWS),$(eval $(call handoff_copy,dsb_top,$(notdir $(view)),$(view))))
+$(eval $(call handoff_copy,dsb_top,dsb_top.odb,$(SIGNED_TOP_DIR)/7_route.odb))
+$(eval $(call handoff_copy,dsb_top,dsb_top.def,$(SIGNED_TOP_DIR)/final.def))
+$(eval $(call handoff_copy,dsb_top,dsb_top.gds,$(SIGNED_TOP_DIR)/final.gds))
+$(foreach view,$(SIGNED_TOP_VIEWS),$(eval $(call handoff_copy,dsb_top,$(notdir $(view)),$(view))))
 
 # Parasitics from each level's last sign-off run, and the scan chains
 HANDOFF_SIGNOFF_SPEF = $(call HANDOFF_SIGNOFF_DIR,$(1))/parasitics/$(HANDOFF_EXTRACTION_$(2)).spef

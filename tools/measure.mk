@@ -24,7 +24,7 @@ MEASURE_INPUTS  := $(MEASURE_DIR)/inputs
 PART_FINAL_V    := $(MEASURE_INPUTS)/dsb_part.v
 TOP_LAYOUT_DEF  := $(MEASURE_INPUTS)/dsb_top.def
 MEASURE_PART_LEF := $(MEASURE_INPUTS)/dsb_part.lef
-TOP_LAYOUT_FROM ?= $(firstword $(wildcard $(TOP_DIR)/final.def $(TOP_DIR)/7_route.def $(TOP_DIR)/4_place.def))
+TOP_LAYOUT_FROM ?= $(firstword $(wildcard $(SIGNED_TOP_DIR)/final.def $(SIGNED_TOP_DIR)/7_route.def $(SIGNED_TOP_DIR)/4_place.def))
 
 # Parasitics from the last full sign-off run of each level
 PART_SPEF_DIR   ?= $(BUILD)/signoff/dsb_part/parasitics
@@ -143,7 +143,7 @@ POWER_TOP_SPEF   := $(POWER_INPUTS)/dsb_top.spef
 POWER_SPEF_DIR   ?= $(BUILD)/signoff/dsb_top/parasitics
 
 $(eval $(call snapshot,$(POWER_PART_V),$(PART_DIR)/final.v))
-$(eval $(call snapshot,$(POWER_TOP_V),$(TOP_DIR)/final.v))
+$(eval $(call snapshot,$(POWER_TOP_V),$(SIGNED_TOP_DIR)/final.v))
 $(eval $(call snapshot,$(POWER_PART_SPEF),$(PART_SPEF_DIR)/typ_1p20V_25C.spef))
 $(eval $(call snapshot,$(POWER_TOP_SPEF),$(POWER_SPEF_DIR)/typ_1p20V_25C.spef))
 
@@ -192,7 +192,7 @@ check-power: $(foreach name,$(POWER_CASES),$(POWER_DIR)/$(name).power.rpt)
 FLAT_DIR     := $(MEASURE_DIR)/flat
 FLAT_MODES   := func shift capture
 FLAT_CORNERS := slow fast
-FLAT_TOP     := $(if $(and $(wildcard $(TOP_DIR)/7_route.def),$(TOP_SPEF_DIR)),top,part)
+FLAT_TOP     := $(if $(and $(wildcard $(SIGNED_TOP_DIR)/7_route.def),$(TOP_SPEF_DIR)),top,part)
 
 # The top's netlist is the one that its extraction was made from, where
 # sign-off wrote it, and else the one written here from the same layout.
@@ -264,4 +264,4 @@ measure-trees: $(FLAT_INPUTS) scripts/measure_trees.tcl
 count-cells: $(SYNTH_PART)/dsb_part.v $(SYNTH_TOP)/dsb_top.v
 	$(PYTHON) scripts/count_cells.py --instances dsb_part 4 \
 	  --level dsb_part $(SYNTH_PART)/dsb_part.v $(PART_DIR)/final.def 17000 \
-	  --level dsb_top $(SYNTH_TOP)/dsb_top.v $(TOP_DIR)/final.def 13000
+	  --level dsb_top $(SYNTH_TOP)/dsb_top.v $(SIGNED_TOP_DIR)/final.def 13000

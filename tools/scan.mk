@@ -22,7 +22,7 @@ PYTHON            ?= python3
 VERILATOR         ?= verilator
 
 SCAN_PART_NETLIST ?= $(PART_DIR)/final.v
-SCAN_TOP_NETLIST  ?= $(TOP_DIR)/final.v
+SCAN_TOP_NETLIST  ?= $(SIGNED_TOP_DIR)/final.v
 SCAN_PART_DUT     ?= $(SCAN_PART_NETLIST)
 SCAN_TOP_DUT      ?= $(SCAN_TOP_NETLIST)
 

@@ -1,0 +1,166 @@
+# =============================================================================
+# eco.mk : release 1.1 rebuilt and the ECO of release 1.2
+# =============================================================================
+
+# Included by the main Makefile after flow.mk and top.mk, whose tools,
+# stamps and build folders it uses.
+
+# -----------------------------------------------------------------------------
+# Release 1.1 from its commit
+# -----------------------------------------------------------------------------
+
+# Release 1.1's RTL and scripts are taken from its commit into a tree of
+# their own, which builds its layouts with its own make files. This needs
+# the repository's history, so a shallow clone cannot build it.
+RELEASE_1_1        := 96ffcc78719678b3442db235a28c72b9f1631ab2
+RELEASE_1_1_DIR    := $(BUILD)/release-1.1
+RELEASE_1_1_TREE   := $(RELEASE_1_1_DIR)/tree
+RELEASE_1_1_TOP    := $(RELEASE_1_1_TREE)/build/dsb_top
+RELEASE_1_1_PART   := $(RELEASE_1_1_TREE)/build/dsb_part
+RELEASE_1_1_SYNTH  := $(RELEASE_1_1_TREE)/build/synth/dsb_top/dsb_top.v
+RELEASE_1_1_FILES  := $(RELEASE_1_1_TOP)/7_route.odb $(RELEASE_1_1_TOP)/final.v $(RELEASE_1_1_TOP)/final.def \
+                      $(RELEASE_1_1_PART)/final.def $(RELEASE_1_1_PART)/final.gds
+
+.PHONY: release-1.1 eco-top eco-patch eco-route eco-repair views-eco
+
+release-1.1: $(RELEASE_1_1_DIR)/built
+
+$(RELEASE_1_1_DIR)/tree.done:
+	rm -rf $(RELEASE_1_1_TREE)
+	mkdir -p $(RELEASE_1_1_TREE)
+	git cat-file -e $(RELEASE_1_1)^{commit} \
+	  || { echo "release 1.1 ($(RELEASE_1_1)) is not in this repository's history"; exit 1; }
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_TREE)
+	touch $@
+
+# The partition, its views and the top, as release 1.1's make built them
+$(RELEASE_1_1_DIR)/built: $(RELEASE_1_1_DIR)/tree.done
+	$(MAKE) -C $(RELEASE_1_1_TREE) gds-part views-part final-top > $(RELEASE_1_1_DIR)/make.log 2>&1 \
+	  || { tail -30 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+	touch $@
+
+$(RELEASE_1_1_FILES) $(RELEASE_1_1_SYNTH): $(RELEASE_1_1_DIR)/built
+	test -f $@
+
+# -----------------------------------------------------------------------------
+# ECO of the top
+# -----------------------------------------------------------------------------
+
+ECO_DIR      := $(BUILD)/dsb_top_eco
+ECO_VIEWS    := $(foreach corner,slow typ fast,$(ECO_DIR)/views/dsb_top_$(corner).lib) $(ECO_DIR)/views/dsb_top.lef
+
+# The ECO'd top is the one that is signed off, measured and handed off. The
+# top's own flow (top.mk) lays the same RTL out from scratch as a control.
+SIGNED_TOP_DIR   := $(ECO_DIR)
+SIGNED_TOP_VIEWS := $(ECO_VIEWS)
+ECO_THREADS  ?= $(TOP_THREADS)
+ECO_CORES    ?= $(TOP_CORES)
+
+# Margins of the repair on extracted wires: release 1.1's own worst slack
+# in the same analysis (setup +0.764 ns, hold +0.120 ns), so that only
+# paths that the patch made worse are repaired
+export ECO_SETUP_MARGIN     ?= 0.78
+export ECO_HOLD_MARGIN      ?= 0.12
+export ECO_PATCH_UNCERTAINTY      ?= 0.85
+export ECO_PATCH_HOLD_UNCERTAINTY ?= 0.25
+
+PYTHON ?= python3
+
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(PART_VIEWS)/dsb_part_slow.lib
+
+ECO_ENV = ECO_START=$(RELEASE_1_1_TOP)/7_route.odb ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+          THREADS=$(ECO_THREADS) $(2) taskset -c $(ECO_CORES) $(LAYPNR) -threads $(ECO_THREADS) -exit \
+          -log $(ECO_DIR)/logs/$(1).log
+ECO_STAGE = $(call ECO_ENV,$(1),$(3)) flow/eco/$(2).tcl > /dev/null || { tail -30 $(ECO_DIR)/logs/$(1).log; exit 1; }
+
+ECO_COMMON := $(TOP_COMMON) flow/eco/common.tcl
+
+eco-patch:  $(ECO_DIR)/8_patch.odb
+eco-route:  $(ECO_DIR)/8_route.odb
+eco-repair: $(ECO_DIR)/9_repair.odb
+eco-top:    $(ECO_DIR)/final.gds
+views-eco:  $(ECO_VIEWS)
+
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/patch.sha,\
+  $(SYNTH_TOP)/dsb_top.v $(RELEASE_1_1_FILES) $(PART_VIEW_LIBS) scripts/eco_patch.py flow/eco/patch.tcl $(ECO_COMMON),$(LAYPNR)))
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/route.sha,\
+  $(ECO_DIR)/stamps/patch.sha flow/eco/route.tcl,))
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/repair.sha,\
+  $(ECO_DIR)/stamps/route.sha flow/eco/repair.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PATCH_UNCERTAINTY) $(ECO_PATCH_HOLD_UNCERTAINTY)))
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/final.sha,\
+  $(ECO_DIR)/stamps/repair.sha flow/top/final.tcl $(wildcard $(PART_GDS)),))
+
+# The patch: the new netlist's changed cones against release 1.1's layout
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.sha
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(PYTHON) scripts/eco_patch.py --new $(SYNTH_TOP)/dsb_top.v \
+	  --layout $(RELEASE_1_1_TOP)/final.v --def $(RELEASE_1_1_TOP)/final.def \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@.tmp --report $(ECO_DIR)/reports/patch.txt
+	mv $@.tmp $@
+
+$(ECO_DIR)/8_patch.odb: $(ECO_DIR)/patch.tcl
+	$(call ECO_STAGE,patch,patch)
+
+$(ECO_DIR)/8_route.odb: $(ECO_DIR)/stamps/route.sha $(ECO_DIR)/8_patch.odb
+	$(call ECO_STAGE,route,route,ECO_ROUTE_FROM=8_patch ECO_ROUTE_TO=8_route)
+
+$(ECO_DIR)/9_repair.odb: $(ECO_DIR)/stamps/repair.sha $(ECO_DIR)/8_route.odb
+	$(call ECO_STAGE,repair,repair)
+
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/9_repair.odb
+	$(call ECO_STAGE,route_repair,route,ECO_ROUTE_FROM=9_repair ECO_ROUTE_TO=7_route)
+
+$(ECO_DIR)/7_route.def: $(ECO_DIR)/7_route.odb
+	test -f $@
+
+# Netlist, DEF and GDS as the top's flow writes them
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/final.sha $(ECO_DIR)/7_route.odb
+	TOP_DIR=$(ECO_DIR) THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) $(LAYPNR) -threads $(ECO_THREADS) -exit \
+	  -log $(ECO_DIR)/logs/final.log flow/top/final.tcl > /dev/null || { tail -30 $(ECO_DIR)/logs/final.log; exit 1; }
+
+$(ECO_DIR)/final.v $(ECO_DIR)/final.def: $(ECO_DIR)/final.gds
+	test -f $@
+
+# The abstract and one timing view a corner, each in a session of its own
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/views.sha,\
+  $(ECO_DIR)/stamps/final.sha flow/top/views.tcl,))
+
+$(ECO_DIR)/views/dsb_top_%.lib: $(ECO_DIR)/stamps/views.sha $(ECO_DIR)/7_route.odb
+	TOP_DIR=$(ECO_DIR) CORNER=$* THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) $(LAYPNR) -threads $(ECO_THREADS) -exit \
+	  -log $(ECO_DIR)/logs/views_$*.log flow/top/views.tcl > /dev/null \
+	  || { tail -30 $(ECO_DIR)/logs/views_$*.log; exit 1; }
+
+$(ECO_DIR)/views/dsb_top.lef: $(ECO_DIR)/views/dsb_top_slow.lib
+	test -f $@
+
+# -----------------------------------------------------------------------------
+# Partition against release 1.1
+# -----------------------------------------------------------------------------
+
+# The partition's layout and views must equal release 1.1's byte for byte,
+# and its GDS record for record apart from the dates that each write stamps
+# into its headers. This stands in for sign-off's frozen check of the
+# partition, which refuses a start that is the same as the final layout.
+PART_UNCHANGED_FILES := final.def views/dsb_part.lef \
+                        $(foreach corner,slow typ fast,views/dsb_part_$(corner).lib)
+PART_UNCHANGED_FROM  ?= $(RELEASE_1_1_PART)
+PART_UNCHANGED_TO    ?= $(PART_DIR)
+
+.PHONY: check-part-unchanged
+
+check-part-unchanged: $(RELEASE_1_1_DIR)/built
+	@status=0; \
+	for file in $(PART_UNCHANGED_FILES); do \
+	  if cmp -s $(PART_UNCHANGED_FROM)/$$file $(PART_UNCHANGED_TO)/$$file; then \
+	    echo "same      $$file"; \
+	  else \
+	    echo "differs   $$file"; status=1; \
+	  fi; \
+	done; \
+	echo "final.gds: $$($(PYTHON) scripts/compare_gds.py $(PART_UNCHANGED_FROM)/final.gds $(PART_UNCHANGED_TO)/final.gds)" \
+	  || status=1; \
+	$(PYTHON) scripts/compare_gds.py $(PART_UNCHANGED_FROM)/final.gds $(PART_UNCHANGED_TO)/final.gds > /dev/null || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS partition equals release 1.1's"; \
+	else echo "FAIL partition differs from release 1.1's"; exit 1; fi
