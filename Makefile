@@ -6,11 +6,13 @@
 
 include tools/flow.mk
 -include tools/top.mk
+include tools/eco.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/ci.mk
 -include tools/measure.mk
 -include tools/scan.mk
+-include tools/gatesim.mk
 include tools/handoff.mk
 
 # -----------------------------------------------------------------------------
@@ -60,7 +62,8 @@ clean-part:
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-part signoff-top checks check-sram-enables check-part check-top-floorplan check-scan \
-                 check-scan-capture check-power check-flat-timing measure-trees count-cells
+                 check-scan-capture check-power check-flat-timing measure-trees count-cells \
+                 check-gain-x check-part-unchanged
 
 .PHONY: signoff signoff-part signoff-top $(filter-out signoff-part signoff-top,$(SIGNOFF_STEPS))
 
@@ -75,7 +78,7 @@ signoff:
 signoff-part: gds-part views-part
 	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top
+signoff-top: eco-top release-1.1
 	$(SIGNOFF) run signoff/dsb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
@@ -84,4 +87,4 @@ signoff-top: final-top
 
 .PHONY: handoff
 
-handoff: gds-part views-part final-top views-top $(HANDOFF_MANIFEST)
+handoff: gds-part views-part eco-top views-eco $(HANDOFF_MANIFEST)
