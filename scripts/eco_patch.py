@@ -458,7 +458,8 @@ class Patch:
         """The layout net that carries value for a new load near a place.
 
         A load goes on the nearest last-level net of a buffer tree that has
-        room below the fanout limit. Loads with no such net within reach,
+        room below the fanout limit, and on a memory's or partition's output
+        net only where no buffered copy of it exists. Loads with no such net within reach,
         and all but one new load of each clock, wait for buffers of their
         own (see build_trees), so that no clock leaf of the start takes more
         than one new load.
@@ -483,15 +484,21 @@ class Patch:
         for net in nets:
             if not self.drives_sink(net):
                 continue
-            candidates.append((self.spare(net) <= 0, self.net_distance(net, near), net))
+            candidates.append((self.from_macro(net), self.spare(net) <= 0, self.net_distance(net, near), net))
         if not candidates:
             return None
         candidates.sort()
+        candidates = [candidate[1:] for candidate in candidates]
         full, distance, choice = candidates[0]
         if tree and (full or distance > LEAF_REACH):
             return self.defer(value)
         self.extra_loads[choice] += 1
         return choice
+
+    def from_macro(self, net):
+        """A net driven by a memory or partition pin, whose load limits are tight."""
+        driver = self.layout.driver.get(net)
+        return driver is not None and driver[0] != "PORT" and not self.layout.cell(driver[0]).startswith("sg13g2_")
 
     def is_clock(self, nets):
         return any(pin == "CLK" for net in nets for _, pin in self.layout.loads.get(net, []))
@@ -746,7 +753,7 @@ class Patch:
         while pending:
             net = pending.pop()
             loads = [load for load in self.layout.loads.get(net, []) if load[0] not in dead]
-            loads_left = len(loads) - freed[net] - self.extra_loads[net]
+            loads_left = len(loads) - freed[net] + self.extra_loads[net]
             if loads_left > 0:
                 continue
             driver = self.layout.driver.get(net)
@@ -757,7 +764,7 @@ class Patch:
             outputs = [out for pin, out in self.layout.bits[name].items()
                        if self.layout.direction(cell, pin) == "output"]
             if any(len([load for load in self.layout.loads.get(out, []) if load[0] not in dead])
-                   - freed[out] - self.extra_loads[out] > 0 for out in outputs if out != net):
+                   - freed[out] + self.extra_loads[out] > 0 for out in outputs if out != net):
                 continue
             dead.add(name)
             for pin, in_net in self.layout.inputs_of(name):

@@ -7,15 +7,15 @@ import re
 import sys
 
 
-def main(source, target):
+def main(source, target, module="dsb_part"):
     text = open(source).read()
 
-    header = re.search(r"module\s+dsb_part\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+" + module + r"\s*\((.*?)\);", text, re.S)
     if header is None:
-        sys.exit("FAIL  no dsb_part module header in " + source)
+        sys.exit(f"FAIL  no {module} module header in " + source)
     ports = [port.strip() for port in header.group(1).split(",")]
     if "scan_out" not in ports:
-        sys.exit("FAIL  dsb_part has no scan_out port in " + source)
+        sys.exit(f"FAIL  {module} has no scan_out port in " + source)
     kept = ", ".join(port for port in ports if port != "scan_out")
     text = text[:header.start(1)] + kept + text[header.end(1):]
 
@@ -27,4 +27,4 @@ def main(source, target):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
