@@ -164,3 +164,43 @@ check-part-unchanged: $(RELEASE_1_1_DIR)/built
 	$(PYTHON) scripts/compare_gds.py $(PART_UNCHANGED_FROM)/final.gds $(PART_UNCHANGED_TO)/final.gds > /dev/null || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS partition equals release 1.1's"; \
 	else echo "FAIL partition differs from release 1.1's"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Equivalence of the ECO
+# -----------------------------------------------------------------------------
+
+# Two proofs in a chain: the ECO'd top's netlist against the new RTL's
+# netlist, with the scan enable low, the scan outputs turned into wires and
+# registers free to be copied (the patch copies a clock gate); and the new
+# RTL's netlist against the RTL (equiv-top). Then a check by random
+# simulation that the registers whose next state differs from release
+# 1.1's routed netlist, or that it lacks, are exactly the patch's.
+ECO_EQ_DIR = $(realpath $(BUILD))/equiv_eco
+
+# $(call eco_equiv,FOLDER,GOLDEN,REVISED)
+define eco_equiv
+	mkdir -p $(ECO_EQ_DIR)/$(1)/inputs
+	$(PYTHON) scripts/strip_scan_outputs.py $(2) $(ECO_EQ_DIR)/$(1)/inputs/golden.v dsb_top
+	$(PYTHON) scripts/strip_scan_outputs.py $(3) $(ECO_EQ_DIR)/$(1)/inputs/revised.v dsb_top
+	cp $(TOP_EQ_DIR)/inputs/reference.v.boxes $(ECO_EQ_DIR)/$(1)/inputs/boxes.v
+	cp $(TOP_LIBS) $(ECO_EQ_DIR)/$(1)/inputs/
+	$(call equiv_job,golden.v,revised.v,echo "mode: settled"; echo "coarse_cells: true"; \
+	  echo "constants: {scan_en: 0}";) > $(ECO_EQ_DIR)/$(1)/job.yaml
+endef
+
+.PHONY: equiv-eco
+
+equiv-eco: $(SYNTH_TOP)/eqcheck.done $(ECO_DIR)/final.v $(RELEASE_1_1_TOP)/final.v
+	test -n "$(ECO_EQ_DIR)"
+	rm -rf $(ECO_EQ_DIR)
+	@echo "link 1: the ECO'd netlist against the new RTL's netlist"
+	$(call eco_equiv,layout,$(SYNTH_TOP)/dsb_top.v,$(ECO_DIR)/final.v)
+	cd $(ECO_EQ_DIR)/layout && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 $(ECO_EQ_DIR)/layout/eqcheck.log; exit 1; }
+	grep Verdict $(ECO_EQ_DIR)/layout/eqcheck.log
+	@echo "link 2: the new RTL's netlist against the RTL"
+	grep Verdict $(SYNTH_TOP)/eqcheck/eqcheck.log
+	@echo "difference: the ECO'd netlist against release 1.1's"
+	$(PYTHON) scripts/eco_difference.py --before $(RELEASE_1_1_TOP)/final.v --after $(ECO_DIR)/final.v \
+	  --report $(ECO_DIR)/reports/patch.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  > $(ECO_DIR)/reports/difference.txt; status=$$?; cat $(ECO_DIR)/reports/difference.txt; exit $$status
