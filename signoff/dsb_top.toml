@@ -11,32 +11,16 @@ def   = "build/dsb_top_eco/final.def"
 gds   = "build/dsb_top_eco/final.gds"
 
 # The top is release 1.1's routed database with the ECO of release 1.2.
-# The new cells are the patch's (eco_*, the row flags, their clock gates)
-# and the ones that repair adds; the removed ones are the buffers and
-# inverter pairs between the gain memory's outputs and the gain pin
-# registers, which the patch's gates replace.
+# The new cells are the patch's (eco_*, the row flags and their clock
+# gates) and the ones that repair adds; the patch removes no cell.
 [frozen]
 start  = "build/release-1.1/tree/build/dsb_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_ls_update.row_written*", "u_ls_update.row_known6*", "u_ls_update.gen_row_written*",
-          "max_cap11281", "max_cap12916", "max_cap12917", "max_cap12918", "max_cap12919",
-          "max_cap12920", "max_cap12921", "max_cap12922", "max_cap12923", "max_cap12924",
-          "max_cap9009", "max_cap9011", "rebuffer10006", "rebuffer10007", "rebuffer10008",
-          "rebuffer10009", "rebuffer10010", "rebuffer10011", "rebuffer10012", "rebuffer10013",
-          "rebuffer10014", "rebuffer10015", "rebuffer10016", "rebuffer10017", "rebuffer10020",
-          "rebuffer10021", "rebuffer10022", "rebuffer10023", "rebuffer10024", "rebuffer10025",
-          "rebuffer10026", "rebuffer10027", "rebuffer10028", "rebuffer10029", "rebuffer10030",
-          "rebuffer10031", "rebuffer10032", "rebuffer10033", "rebuffer10034", "rebuffer10035",
-          "rebuffer10036", "rebuffer10037", "rebuffer10947", "rebuffer10948", "rebuffer10949",
-          "rebuffer10950", "rebuffer6388", "rebuffer8633", "rebuffer8641", "rebuffer8642",
-          "rebuffer8643", "rebuffer8644", "rebuffer8646", "rebuffer8648", "rebuffer8657",
-          "rebuffer8658", "rebuffer8659", "rebuffer8660", "rebuffer8661", "rebuffer8662",
-          "rebuffer8663", "rebuffer8664", "rebuffer8665", "rebuffer8666", "rebuffer8667",
-          "rebuffer8668"]
+except = ["eco_*", "u_ls_update.row_written*", "u_ls_update.row_known6*", "u_ls_update.gen_row_written*"]
 reason = "release 1.2 makes a row of the gain table that was not written since reset read as zero gains, by an ECO on release 1.1's routed top: new flags, clock gates and lookup, and a mask in front of the gain pin registers"
 
-# ECO bounds: no start cell moves; only the 66 gates in front of the gain
-# pin registers go; the cells added stay within twice the patch's own 309;
+# ECO bounds: no start cell moves or goes; the cells added stay within
+# twice the patch's own 313;
 # and the nets drawn again within 7% of the start's 27,489 (the patch's and
 # repair's nets, and the neighbours that the router moves aside for them)
 [[goal]]
@@ -45,11 +29,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_removed"
-max    = 66
+max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 618
+max    = 626
 
 [[goal]]
 figure = "nets_rerouted"
