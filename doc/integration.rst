@@ -231,7 +231,8 @@ interface document, which gives the outcome of breaking them.
    only the cycles between them.
 2. After the last chip of any packet, at least two more chip beats follow
    at the same interval.
-3. After every reset the whole gain table (64 rows) is written before the
+3. After every reset the gain table reads as zero gains until its rows are
+   written again, so the rows that the packets use are written before the
    first descriptor. ``K`` returns to 22 and is written again if another
    value is in use.
 4. A descriptor's five words all arrive at least 32 chip beats before the
@@ -276,3 +277,47 @@ Scan capture                                    flip-flops that capture a memory
                                                 23,512 in the partition and 1,595 of 113,072 at the top
 Hand-off database                               the ``.odb`` is the router's own; OpenROAD reads the DEF
 ==============================================  ===============================================================
+
+10 Engineering change order of release 1.2
+==========================================
+
+Release 1.2 makes a gain row that has not been written since the last reset
+read as zero gains (interface, section 3.4). Before it, a pass that started
+before the table was rewritten ran the least-squares loop on whatever the
+memory held at power-up, and in a gate-level simulation the memory's
+unknown values reached the east port. The top's least-squares update gains
+64 row flags under eight clock gates, a lookup of the flag of the row being
+read, and a mask in front of the 63 gain pin registers. The partition, the
+ports and the memories are release 1.1's.
+
+The change goes into release 1.1's routed top as an ECO. The table below
+gives its figures from sign-off's frozen and slack checks against release
+1.1's routed top (ECO run record, section 4).
+
+=================================  =============================================
+Figure                             Value
+=================================  =============================================
+Cells added                        678, of which the patch's own 313
+Cells removed, moved               none
+Cells resized in place             8
+Nets drawn again                   1,735 of 27,489
+Scan chain                         chain 3 (``scan_in[3]``), from 1,768 to 1,833
+                                   flip-flops, the new ones between
+                                   ``u_ls_update.gain_pins[62]`` and ``[61]``
+Setup slack, slow corner           +0.494 ns before, +0.762 ns after
+Hold slack, fast corner            +0.096 ns before, +0.100 ns after
+=================================  =============================================
+
+A load of chain 3 now takes 1,833 shift cycles, 73.3 us at 40 ns.
+
+Release 1.1 is built from its commit with ``make release-1.1``, which needs
+the repository's history. Its layouts land in ``build/release-1.1/tree``,
+and they are byte for byte those of release 1.1's own run, the partition's
+GDS apart from its header dates. Release 1.2's top is built with
+``make eco-top`` on that routed database, and ``make signoff`` builds both
+and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
+scratch, as a control run that is not handed off.
+
+Release 1.2 has not been released: the items that are still open stand in
+``signoff/pending`` and in the ECO run record, section 5.
+

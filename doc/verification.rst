@@ -302,10 +302,39 @@ an unknown value or a failing run fails the check. Holding one snapshot
 macro's ``A_MEN`` high for ten cycles (``SRAM_DEFINES=SRAM_FORCE_ENABLE``)
 fails it with ten faults.
 
+6.3 Gain memory from power-up
+-----------------------------
+
+The gain memory check (``make check-gain-x``) runs the bench in the
+``gain_unwritten`` case on the top's final netlist and the partition's,
+with the kit's cell models and the memories' functional models, in four
+states and without delays. ``scan_en`` and ``test_mode`` are low. The memory
+model gives its array no start value, and a probe bound into the bench also
+sets all 64 rows of ``u_ls_update.u_ls_gain`` unknown at time 0. The probe
+matches every east beat after the reset release to the expected symbol of
+its slot and index. The check passes when every beat is known and equal to
+its expected symbol, no required symbol is missing and the bench passes. A
+missing netlist, a run past 600 s or a log without the probe's counts fails
+it. ``GAIN_X_TOP_NETLIST`` and ``GAIN_X_PART_NETLIST`` select the netlists.
+
+The results on the two releases' top netlists, each with the partition's
+final netlist, are listed below.
+
+===========================  ========  =======  =========  ======
+Top netlist                  Symbols   Unknown  Differing  Result
+===========================  ========  =======  =========  ======
+Release 1.1 (routed top)     259       259      0          fail
+Release 1.2 (ECO'd top)      259       0        0          pass
+===========================  ========  =======  =========  ======
+
+Release 1.1 reads a row that has not been written since reset as the
+memory's unknown contents, so every symbol of the case is unknown. Release
+1.1's run is the check's failing case on a bad input.
+
 7 Equivalence
 =============
 
-Three proofs by the equivalence checker tie the netlists to the RTL.
+Proofs by the equivalence checker tie the netlists to the RTL.
 
 - ``make equiv-part`` (in CI): the placed partition against the synthesized
   partition, and the synthesized partition against the RTL.
@@ -314,6 +343,17 @@ Three proofs by the equivalence checker tie the netlists to the RTL.
 - ``make equiv-release``: the top's RTL against release 1.0's (commit
   ``5114f8f``), after release 1.1 packed the top's single-bit arrays and the
   CORDIC's stage buses (specification, section 13).
+- ``make equiv-eco``: release 1.2's ECO'd top. Its routed netlist is proved
+  equal to the new RTL's synthesized netlist with ``scan_en`` low, the scan
+  outputs as wires and registers free to be copied (mode settled, since the
+  ECO copies a clock gate), and that netlist equal to the RTL
+  (``equiv-top``). A check by random simulation of every register's next
+  state against release 1.1's routed netlist then finds exactly the patch's
+  registers changed or new: the 63 gain pin registers differ, and the 64
+  row flags, the lookup register, the eight row clock gates and the copied
+  gate are new. That last step is a simulation with 256 random words a net,
+  not a proof; it failed on a patch report that left one gain pin register
+  out.
 
 A reference written from release 1.0's RTL holds its unpacked arrays as
 anonymous memories. A direct proof of it against release 1.1's netlist

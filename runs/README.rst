@@ -59,4 +59,15 @@ top    26         setup margin of 0.35 ns in repair           GDS              +
 top    27         delay at the partitions' clock pins         sign-off         +0.579   0      +0.086   3         0    512,122  dsb_top
 top    28         release 1.1 netlist on run 27's flow        sign-off slack   -0.015   -.015  +0.081   --        --   --       dsb_top
 top    29         a tie cell for every tied pin               sign-off         +0.494   0      +0.096   7         0    534,925  dsb_top
+top    control    release 1.2 RTL from scratch                detailed route   +0.554   0      +0.117   --        0    --       dsb_top_eco
+top    eco 1      patch, legalization and route only          detailed route   +0.573   0      +0.032   --        0    --       dsb_top_eco
+top    eco 2      near-critical nets held as fixed wiring     detailed route   +0.350   0      --       --        24   --       dsb_top_eco
+top    eco 3      repair on extracted wires                   sign-off slack   +0.616   0      -0.446   --        0    --       dsb_top_eco
+top    eco 4      copies of small clock gates                 sign-off slack   -0.145   -.145  +0.036   --        0    --       dsb_top_eco
+top    eco 5      lookup in both pin registers (RTL)          sign-off slack   -7.392   -7.39  --       --        0    --       dsb_top_eco
+top    eco 6      lookup in the data's cycle (RTL)            sign-off slack   -0.233   -.342  --       --        0    --       dsb_top_eco
+top    eco 7      data values at their source net             detailed route   -6.142   -6.14  -0.050   --        0    --       dsb_top_eco
+top    eco 8      new nets at 0.4 ns transition               detailed route   -0.925   -.925  +0.087   --        0    --       dsb_top_eco
+top    eco 9      setup uncertainty on patched registers      sign-off slack   +0.732   0      +0.036   --        0    --       dsb_top_eco
+top    eco 10     hold repair with the start free             sign-off slack   +0.762   0      +0.100   --        0    --       dsb_top_eco
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. dsb_top_eco.rst : record of the release 1.2 ECO on the routed top
+.. ===========================================================================
+
+=================================
+dsb_top ECO of release 1.2
+=================================
+
+1 Purpose
+=========
+
+Release 1.2 makes a gain row that has not been written since the last reset
+read as zero gains (the interface, section 3.4). The change lies inside the
+top's least-squares update. It adds 64 row flags under eight clock gates, a
+lookup of the flag of the row being read, and a mask in front of the 63 gain
+pin registers. It goes into release 1.1's routed top as an engineering change
+order (ECO). The partition, the ports, the memories and the other units are
+release 1.1's.
+
+2 Flow
+======
+
+Release 1.1 is rebuilt from its commit (``make release-1.1``) and its routed
+database is the start. The stages below are run by ``make eco-top`` and
+each saves a database.
+
+==========  ==================================================================  ==============
+Stage       Work                                                                Database
+==========  ==================================================================  ==============
+patch       new netlist against the layout by random simulation; the changed    ``8_patch.odb``
+            registers' cones copied, new loads of the clock, reset and scan
+            trees given drivers of their own; new cells legalized with the
+            start's cells locked; new flip-flops into a chain; design repair
+            on new cells; incremental global route
+route       detailed route of the nets whose pins changed                       ``8_route.odb``
+repair      timing repair on extracted wires: sizing in place, new-logic        ``9_repair.odb``
+            repair, hold repair, legalization with the start locked
+route       detailed route of the repaired nets                                 ``7_route.odb``
+final       netlist, DEF and GDS as the top's flow writes them                  ``final.gds``
+==========  ==================================================================  ==============
+
+3 Runs
+======
+
+Each trial below started from release 1.1's routed top. Flow figures are the
+router's own timing after the last route; sign-off figures come from
+``signoff run --only slack``. Release 1.1 reads +0.764 and +0.120 ns in the
+flow's timing and +0.494 and +0.096 ns at sign-off.
+
+===  ==============================================  ==============  ===============  =========================================
+Run  Change                                          Flow ns         Sign-off ns      Outcome
+===  ==============================================  ==============  ===============  =========================================
+1    patch, legalization and route only              +0.573 +0.032   not run          pilot selection 0.19 ns slower
+2    untouched nets near a limit held as fixed       +0.350          not run          24 violations left, 12 min route
+     wiring during the route (10,055 nets)
+3    repair on extracted wires, clock loads on       +0.785 +0.121   -0.45 hold       new clock buffer on a 484 fF wire
+     buffers from the gated trees
+4    gated-clock loads on copies of their gate       +0.696 +0.121   -0.145 +0.036    row lookup 0.84 ns later at sign-off
+5    lookup in both pin registers (RTL trial)        -5.93           -7.39            pin registers 2 mm apart
+6    lookup in the data's cycle (RTL trial)          -0.359          -0.233           mask reached over 784 um in one cycle
+7    data values taken at their source net           -6.14           not run          weak drivers on long wires
+8    new nets held to 0.4 ns transition              -0.927          not run          160 buffers, 16 min route
+9    extra setup uncertainty on patched registers    +0.787 +0.121   +0.732 +0.036    hold link into the start left thin
+10   start cells free in hold repair, 0.25 ns        +0.787 +0.121   +0.762 +0.100    taken, with the sweep corrected
+     extra hold uncertainty
+===  ==============================================  ==============  ===============  =========================================
+
+The causes, in order, were these.
+
+- The router draws the patch's nets and rips up neighbours to clear its
+  violations (2,400 at the start of run 1). It drew 762 untouched nets
+  again, and the pilot selection's long nets came out 10 fF heavier. Holding
+  untouched nets as fixed wiring (run 2) kept them, but the new wires then
+  ran beside them and added as much coupling, and the router could not
+  clear its last violations. Holding every net left 380 shorts. The flow
+  therefore lets the router move neighbours and wins the slack back by
+  sizing on extracted wires, each resized start cell staying at its place
+  or taking its old size back.
+- A new flip-flop on a gated clock first hung from a buffer on its gate's
+  upper tree level. The router reached that buffer with a 484 fF wire, and
+  its clock came 1.1 ns late (run 3). Loads of a small gated tree now get a
+  copy of the gate, fed from the same enable, and other clock loads a buffer
+  from a level above the leaves, near them.
+- The row lookup starts from the gain memory's row number, which arrives
+  late behind the address wires from the sums memories at the spine's east
+  end. Sign-off reads that path 0.84 ns later than the flow does, where the
+  start's worst paths differ by 0.27 ns. The RTL trials of runs 5 and 6 made
+  it worse and were dropped. The repair pass for new logic gives the patched
+  registers' clock pins 0.85 ns more setup uncertainty (run 9), and 0.25 ns
+  more hold uncertainty for the chain's new link into the start (run 10).
+  A held start register takes no hold buffer at its own pin, so hold repair
+  runs with the start's cells free.
+- The sweep first counted the patch's new loads against a net, so it
+  removed 66 buffers whose outputs the new mask gates read. The netlist
+  comparison found the undriven net, and the corrected sweep removes none.
+
+4 Results
+=========
+
+The figures of run 10 are listed below, from sign-off's frozen and slack
+checks against release 1.1's routed top.
+
+=================================  =====================================
+Figure                             Value
+=================================  =====================================
+Cells added                        678 (patch 313, repair 365)
+Cells removed                      0
+Cells resized                      8
+Cells moved                        0
+Nets drawn again                   1,735 of 27,489
+Scan chain                         chain 3 (``scan_in[3]``), 1,768 to 1,833 flip-flops
+Setup, slow corner                 +0.494 to +0.762 ns
+Hold, fast corner                  +0.096 to +0.100 ns
+Stage run time                     8.5 min (routes 3.5 and 4.4 min)
+Top's own flow, floorplan to GDS   2.3 min
+=================================  =====================================
+
+The 65 new flip-flops (64 row flags and the lookup register) join chain 3
+between ``u_ls_update.gain_pins[62]`` and ``u_ls_update.gain_pins[61]``.
+The ECO takes longer than the top's own flow because its detailed route
+works through the violations that the patch's nets leave in a crowded
+spine, where the full route starts clean.
+
+The same RTL laid out from scratch by the top's flow (``make final-top``)
+is the control run. The flow's timing reads +0.554 and +0.117 ns there,
+against +0.787 and +0.121 ns for the ECO, and its design area is
+6,212,781 um2 against the ECO's 6,212,483 um2. The control's layout was not
+signed off.
+
+5 Open items
+============
+
+- Sign-off's capacitance limit at the gain memory's outputs fails on
+  ``A_DOUT[33]`` (69.2 fF) and ``A_DOUT[36]`` (67.6 fF) against 64 fF.
+  Both nets are start nets that the router drew again.
+- The cells added (678) exceed the goal of 626, twice the patch's own cells.
+- The nets drawn again (1,735) are within the goal of 1,924, but vary from
+  run to run with the router's rip-ups (1,552 in an earlier run of the
+  same flow).
+- The partition's frozen check cannot run (see the pending list), and a
+  byte comparison stands in.
+- No release run has been made from a fresh clone.
