@@ -495,6 +495,9 @@ class Patch:
         self.extra_loads[choice] += 1
         return choice
 
+    def is_cell(self, name):
+        return name != "PORT" and self.layout.cell(name).startswith("sg13g2_")
+
     def from_macro(self, net):
         """A net driven by a memory or partition pin, whose load limits are tight."""
         driver = self.layout.driver.get(net)
@@ -703,7 +706,12 @@ class Patch:
         return self.split(ordered[:half]) + self.split(ordered[half:])
 
     def locate(self):
-        """Places of the new cells: each at the mean place of the cells on its nets."""
+        """Places of the new cells: each at the mean place of the cells on its nets.
+
+        Memories and partitions count for nothing, since their origin lies
+        far from their pins, and nor does a net with more members than the
+        fanout limit, which says little about where any one of them belongs.
+        """
         members = collections.defaultdict(set)
         for name, _, net in self.connections:
             if not net.startswith("$"):
@@ -713,10 +721,10 @@ class Patch:
             if net in self.layout.driver or net in self.layout.loads:
                 places = []
                 driver = self.layout.driver.get(net)
-                if driver and driver[0] != "PORT" and self.place_of(driver[0]):
+                if driver and self.is_cell(driver[0]) and self.place_of(driver[0]):
                     places.append(self.place_of(driver[0]))
                 for load, _ in self.layout.loads.get(net, [])[:16]:
-                    if load != "PORT" and load not in self.removed and self.place_of(load):
+                    if self.is_cell(load) and load not in self.removed and self.place_of(load):
                         places.append(self.place_of(load))
                 if places:
                     fixed[net] = (sum(p[0] for p in places) / len(places),
@@ -728,7 +736,7 @@ class Patch:
                 location[name] = self.place_of(name)
         nets_of = collections.defaultdict(set)
         for name, _, net in self.connections:
-            if name in created and not net.startswith("$"):
+            if name in created and not net.startswith("$") and len(members[net]) <= FANOUT_LIMIT:
                 nets_of[name].add(net)
         for _ in range(30):
             moved = {}

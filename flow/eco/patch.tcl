@@ -36,15 +36,32 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 
 foreach name $eco_removed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "patch: no cell $name to remove"
-  }
-  odb::dbInst_destroy $inst
+  odb::dbInst_destroy [find_inst $name]
 }
 
 foreach name $eco_nets {
   odb::dbNet_create $block $name
+}
+
+# Names read from Verilog keep their brackets escaped in the database, as
+# the DEF then writes them; a new register's name takes the same form, or
+# readers of the DEF take its brackets for a bus index.
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "patch: no cell $name"
+  }
+  return $inst
 }
 
 foreach {name master source x y} $eco_cells {
@@ -52,19 +69,19 @@ foreach {name master source x y} $eco_cells {
   if {$cell eq "NULL"} {
     error "patch: no master $master"
   }
-  set inst [odb::dbInst_create $block $cell $name]
+  set inst [odb::dbInst_create $block $cell [db_name $name]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
 foreach {name pin} $eco_disconnects {
-  [[$block findInst $name] findITerm $pin] disconnect
+  [[find_inst $name] findITerm $pin] disconnect
 }
 
 # Each tied pin gets a tie cell of its own, as in the placed design
 set tie_count 0
 foreach {name pin net_name} $eco_connections {
-  set inst  [$block findInst $name]
+  set inst  [find_inst $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "patch: $name has no pin $pin"
@@ -110,7 +127,7 @@ foreach net [$block getNets] {
 # just ahead of it, in the order of a walk from its predecessor.
 set new_flops {}
 foreach name $eco_new_registers {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {[$inst findITerm SCD] ne "NULL"} {
     lappend new_flops $inst
   }

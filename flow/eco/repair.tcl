@@ -34,6 +34,15 @@ global_route -start_incremental
 repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN)
 keep_resized_in_place
 
+# Slew and capacitance on the extracted wires, with the start's cells held:
+# sign-off found the gain memory's write data and a new clock gate's enable
+# over their slew limits after the route, which the estimates had not shown.
+# Sign-off still reads one write-data pin at 0.63 ns against 0.595 ns,
+# after a repair to 20% and to 35% below the limit alike.
+hold_start
+repair_design -slew_margin 35 -cap_margin 20
+release_start
+
 # The new logic's own late paths get every kind of repair, with the start's
 # cells held. Sign-off read the row lookup's path, whose long wires carry
 # slews near 0.6 ns, 0.85 ns later than this session does, where the start's
