@@ -297,15 +297,15 @@ gives its figures from sign-off's frozen and slack checks against release
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-Cells added                        678, of which the patch's own 313
+Cells added                        597, of which the patch's own 313
 Cells removed, moved               none
-Cells resized in place             8
-Nets drawn again                   1,735 of 27,489
+Cells resized in place             5
+Nets drawn again                   1,515 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), from 1,768 to 1,833
                                    flip-flops, the new ones between
-                                   ``u_ls_update.gain_pins[62]`` and ``[61]``
-Setup slack, slow corner           +0.494 ns before, +0.762 ns after
-Hold slack, fast corner            +0.096 ns before, +0.100 ns after
+                                   ``u_in_parse.desc_freq[12]`` and ``[26]``
+Setup slack, slow corner           +0.494 ns before, +0.724 ns after
+Hold slack, fast corner            +0.096 ns before, +0.080 ns after
 =================================  =============================================
 
 A load of chain 3 now takes 1,833 shift cycles, 73.3 us at 40 ns.

@@ -70,4 +70,5 @@ top    eco 7      data values at their source net             detailed route   -
 top    eco 8      new nets at 0.4 ns transition               detailed route   -0.925   -.925  +0.087   --        0    --       dsb_top_eco
 top    eco 9      setup uncertainty on patched registers      sign-off slack   +0.732   0      +0.036   --        0    --       dsb_top_eco
 top    eco 10     hold repair with the start free             sign-off slack   +0.762   0      +0.100   --        0    --       dsb_top_eco
+top    eco 11     database names, own-logic placement          sign-off slack   +0.724   0      +0.080   --        0    --       dsb_top_eco
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -61,8 +61,10 @@ Run  Change                                          Flow ns         Sign-off ns
 7    data values taken at their source net           -6.14           not run          weak drivers on long wires
 8    new nets held to 0.4 ns transition              -0.927          not run          160 buffers, 16 min route
 9    extra setup uncertainty on patched registers    +0.787 +0.121   +0.732 +0.036    hold link into the start left thin
-10   start cells free in hold repair, 0.25 ns        +0.787 +0.121   +0.762 +0.100    taken, with the sweep corrected
-     extra hold uncertainty
+10   start cells free in hold repair, 0.25 ns        +0.787 +0.121   +0.762 +0.100    sweep corrected; two memory outputs
+     extra hold uncertainty                                                           over 64 fF, 271 nets partly extracted
+11   database names for new registers, placement     +0.789 +0.122   +0.724 +0.080    taken; one write-data pin over its
+     by own logic, design repair on extracted wires                                   slew limit
 ===  ==============================================  ==============  ===============  =========================================
 
 The causes, in order, were these.
@@ -93,50 +95,62 @@ The causes, in order, were these.
 - The sweep first counted the patch's new loads against a net, so it
   removed 66 buffers whose outputs the new mask gates read. The netlist
   comparison found the undriven net, and the corrected sweep removes none.
+- The new registers' names were written with plain brackets, where the
+  names that the database read from Verilog keep theirs escaped, and the
+  DEF's readers took them for bus indices. Sign-off's extraction then left
+  271 nets of the scan-enable and clock trees partly extracted, and its
+  power run could not match the parasitics to the layout (run 10). New
+  names now take the escaped form.
+- The placement of new cells drew the mask gates toward the gain memory's
+  origin, 60 um from its west end, and along the broadcast net of the
+  lookup, so two memory outputs broke their 64 fF limit. Memories and nets
+  with more members than the fanout limit no longer count, and each mask
+  gate sits by its register (run 11).
 
 4 Results
 =========
 
-The figures of run 10 are listed below, from sign-off's frozen and slack
+The figures of run 11 are listed below, from sign-off's frozen and slack
 checks against release 1.1's routed top.
 
 =================================  =====================================
 Figure                             Value
 =================================  =====================================
-Cells added                        678 (patch 313, repair 365)
+Cells added                        597 (patch 313, repair 284)
 Cells removed                      0
-Cells resized                      8
+Cells resized                      5
 Cells moved                        0
-Nets drawn again                   1,735 of 27,489
+Nets drawn again                   1,515 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), 1,768 to 1,833 flip-flops
-Setup, slow corner                 +0.494 to +0.762 ns
-Hold, fast corner                  +0.096 to +0.100 ns
-Stage run time                     8.5 min (routes 3.5 and 4.4 min)
+Setup, slow corner                 +0.494 to +0.724 ns
+Hold, fast corner                  +0.096 to +0.080 ns
+Stage run time                     4.8 to 8.5 min (routes 3 to 4 min each)
 Top's own flow, floorplan to GDS   2.3 min
 =================================  =====================================
 
 The 65 new flip-flops (64 row flags and the lookup register) join chain 3
-between ``u_ls_update.gain_pins[62]`` and ``u_ls_update.gain_pins[61]``.
+between ``u_in_parse.desc_freq[12]`` and ``u_in_parse.desc_freq[26]``. Hold
+at the fast corner is 16 ps below release 1.1's, within the 20 ps that the
+release allows, and is set by a scan path into ``u_ls_update``.
 The ECO takes longer than the top's own flow because its detailed route
 works through the violations that the patch's nets leave in a crowded
 spine, where the full route starts clean.
 
 The same RTL laid out from scratch by the top's flow (``make final-top``)
 is the control run. The flow's timing reads +0.554 and +0.117 ns there,
-against +0.787 and +0.121 ns for the ECO, and its design area is
-6,212,781 um2 against the ECO's 6,212,483 um2. The control's layout was not
+against +0.789 and +0.122 ns for the ECO, and its design area is
+6,212,781 um2 against the ECO's 6,213,434 um2. The control's layout was not
 signed off.
 
 5 Open items
 ============
 
-- Sign-off's capacitance limit at the gain memory's outputs fails on
-  ``A_DOUT[33]`` (69.2 fF) and ``A_DOUT[36]`` (67.6 fF) against 64 fF.
-  Both nets are start nets that the router drew again.
-- The cells added (678) exceed the goal of 626, twice the patch's own cells.
-- The nets drawn again (1,735) are within the goal of 1,924, but vary from
-  run to run with the router's rip-ups (1,552 in an earlier run of the
-  same flow).
+- Sign-off's slew limit at the gain memory's inputs fails on ``A_DIN[51]``
+  (0.632 ns against 0.595 ns at the slow corner). It is a start net that
+  the router drew again, and the flow's own timing reads it inside the
+  limit, so a repair to 20% or to 35% below the limit left it as it was.
 - The partition's frozen check cannot run (see the pending list), and a
   byte comparison stands in.
-- No release run has been made from a fresh clone.
+- The project's own checks of power, drop, flat timing, skew, trees and
+  scan were not run again on release 1.2's top, and no release run has been
+  made from a fresh clone.
