@@ -319,5 +319,5 @@ and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
 scratch, as a control run that is not handed off.
 
 Release 1.2 has not been released: the items that are still open stand in
-``signoff/pending`` and in the ECO run record, section 5.
+``signoff/pending`` and in the ECO run record, section 6.
 

@@ -142,15 +142,50 @@ against +0.789 and +0.122 ns for the ECO, and its design area is
 6,212,781 um2 against the ECO's 6,213,434 um2. The control's layout was not
 signed off.
 
-5 Open items
+5 Checks on the ECO'd top
+=========================
+
+The project's own checks were run on run 11's layout; their results are
+listed below.
+
+===================================  ==========================================
+Check                                Result
+===================================  ==========================================
+``equiv-eco``                        netlist equal to the new RTL (two proofs);
+                                     63 registers differ from release 1.1's and
+                                     74 are new, exactly the patch's
+``check-gain-x``                     259 of 259 symbols known and equal (release
+                                     1.1's netlist: 259 of 259 unknown)
+``check-part-unchanged``             partition equal to release 1.1's
+``check-scan``                       16 of 16 chains shift through
+``check-scan-capture``               112,045 bits compared, none differ
+``checks`` (gated share)             99.73% of flip-flops behind clock gates
+``check-sram-enables``               pass
+``check-top-floorplan``              fails: 60.8% of the spine's rows
+``check-flat-timing``                fails: spread 0.980 ns; setup +0.724,
+                                     hold +0.080 ns
+===================================  ==========================================
+
+6 Open items
 ============
 
 - Sign-off's slew limit at the gain memory's inputs fails on ``A_DIN[51]``
   (0.632 ns against 0.595 ns at the slow corner). It is a start net that
   the router drew again, and the flow's own timing reads it inside the
   limit, so a repair to 20% or to 35% below the limit left it as it was.
+  Its driver is a start cell, which that repair holds.
+- Sign-off's clock slew limit fails on the 64 new row flags, up to 708 ps
+  against 150 ps at the typical corner. Each new row clock gate drives its
+  eight flags without a buffer, and the placement of new cells leaves out
+  nets with more members than the fanout limit, so the flags stand apart
+  from their gate.
+- The clock spread across the hierarchy is 0.980 ns at the slow corner,
+  over 0.7 ns (``check-flat-timing``), between two new branches: the lookup
+  register's clock at 2.712 ns, on the copy of its stage's gate, and a row
+  flag's at 3.692 ns, behind its unbuffered row gate. Flat setup and hold
+  are +0.724 and +0.080 ns over all 28,360 clock pins.
+- The spine's and channel's rows are 60.8% full, over the floorplan's 60%.
 - The partition's frozen check cannot run (see the pending list), and a
   byte comparison stands in.
-- The project's own checks of power, drop, flat timing, skew, trees and
-  scan were not run again on release 1.2's top, and no release run has been
-  made from a fresh clone.
+- Power ratios and the trees were not measured again on the ECO'd top, and
+  no release run has been made from a fresh clone.
