@@ -145,6 +145,14 @@ signed off.
 5 Checks on the ECO'd top
 =========================
 
+A whole sign-off run of run 11's top (``signoff run signoff/dsb_top.toml``,
+started 20:20 UTC) had passed 29 checks when this record was written,
+LVS and the register comparison with the RTL among them. It had failed
+electrical and clocks (section 6), and its DRC, levels, goals, record and
+faults were still running; their results are not known here. The
+partition's whole run ended in SIGNOFF OPEN, 30 checks passed and its
+frozen check open (section 6).
+
 The project's own checks were run on run 11's layout; their results are
 listed below.
 
