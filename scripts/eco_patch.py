@@ -31,6 +31,9 @@ FANOUT_LIMIT = 8
 LEAF_REACH = 150000
 TREE_BUFFER = "sg13g2_buf_4"
 GATE_COPY_SINKS = 128
+# A new clock gate drives its registers through a buffer of its own; the
+# gate and its registers are placed as one group of at most this many
+GATED_GROUP_LIMIT = 2 * FANOUT_LIMIT
 
 
 # -----------------------------------------------------------------------------
@@ -375,6 +378,7 @@ class Patch:
         self.trees = {}
         self.tree_count = 0
         self.clock_direct = set()
+        self.gated_nets = set()          # nets behind new clock gates
         self.tree_net = re.compile(args.tree_nets)
         self.scan_pin = re.compile(args.scan_pins)
 
@@ -457,12 +461,12 @@ class Patch:
     def nearest_net(self, value, near):
         """The layout net that carries value for a new load near a place.
 
-        A load goes on the nearest last-level net of a buffer tree that has
-        room below the fanout limit, and on a memory's or partition's output
-        net only where no buffered copy of it exists. Loads with no such net within reach,
-        and all but one new load of each clock, wait for buffers of their
-        own (see build_trees), so that no clock leaf of the start takes more
-        than one new load.
+        A data load goes on the nearest last-level net of a buffer tree,
+        one with room below the fanout limit first, and on a memory's or
+        partition's output net only where no buffered copy of it exists.
+        Reset and scan-enable loads, and all but one new load of each clock,
+        wait for buffers of their own (see build_trees), so that no clock
+        leaf of the start takes more than one new load.
         """
         nets = self.equivalents.get(value, [])
         if not nets:
@@ -480,6 +484,13 @@ class Patch:
                     self.extra_loads[leaves[0][1]] += 1
                     return leaves[0][1]
             return self.defer(value)
+        if tree:
+            # Reset and scan-enable loads of new cells hang from buffers of
+            # their own, placed among them once they are placed. A leaf of
+            # the start's tree near the patch's centre may serve loads on the
+            # far side of a memory row, and the wires to it then took tracks
+            # over the memory from the start's own nets.
+            return self.defer(value)
         candidates = []
         for net in nets:
             if not self.drives_sink(net):
@@ -489,9 +500,7 @@ class Patch:
             return None
         candidates.sort()
         candidates = [candidate[1:] for candidate in candidates]
-        full, distance, choice = candidates[0]
-        if tree and (full or distance > LEAF_REACH):
-            return self.defer(value)
+        _, _, choice = candidates[0]
         self.extra_loads[choice] += 1
         return choice
 
@@ -610,9 +619,45 @@ class Patch:
                 raise SystemExit(f"output port {pin} changed; ports are outside the patch")
             self.disconnects.append((name, pin))
             self.connections.append((name, pin, layout))
+        self.buffer_gates()
         self.sweep()
         self.locate()
         self.build_trees()
+
+    def buffer_gates(self):
+        """A buffer between each new clock gate and its registers.
+
+        A gate cell drives its registers' clock pins weakly: eight row flags
+        on one gate read 708 ps of clock slew at sign-off's typical corner,
+        against 150 ps. The buffer drives them instead, and the gate, the
+        buffer and the registers are placed as one group (see locate).
+        """
+        for name in self.new_registers:
+            cell = self.new.cell(name)
+            if "lgcp" not in cell:
+                continue
+            gate = self.created_cells[name]
+            outputs = [net for inst, pin, net in self.connections
+                       if inst == gate and self.new.direction(cell, pin) == "output"]
+            if len(outputs) != 1:
+                raise SystemExit(f"clock gate {name} has {len(outputs)} outputs")
+            gated = outputs[0]
+            loads = [index for index, (inst, _, net) in enumerate(self.connections)
+                     if net == gated and inst != gate]
+            if not loads:
+                continue
+            if len(loads) > FANOUT_LIMIT:
+                raise SystemExit(f"clock gate {name} has {len(loads)} loads, over the fanout limit")
+            buffer = self.fresh("gated_buf")
+            self.cells.append((buffer, TREE_BUFFER, "clock buffer of " + name))
+            output = self.fresh("gated_net")
+            self.nets.append(output)
+            for index in loads:
+                inst, pin, _ = self.connections[index]
+                self.connections[index] = (inst, pin, output)
+            self.connections.append((buffer, "A", gated))
+            self.connections.append((buffer, "X", output))
+            self.gated_nets.update((gated, output))
 
     def place_any(self, name):
         if name in self.location:
@@ -711,6 +756,8 @@ class Patch:
         Memories and partitions count for nothing, since their origin lies
         far from their pins, and nor does a net with more members than the
         fanout limit, which says little about where any one of them belongs.
+        A new gated clock net counts up to GATED_GROUP_LIMIT members, so that
+        a gate's registers sit by their clock buffer.
         """
         members = collections.defaultdict(set)
         for name, _, net in self.connections:
@@ -736,7 +783,8 @@ class Patch:
                 location[name] = self.place_of(name)
         nets_of = collections.defaultdict(set)
         for name, _, net in self.connections:
-            if name in created and not net.startswith("$") and len(members[net]) <= FANOUT_LIMIT:
+            limit = GATED_GROUP_LIMIT if net in self.gated_nets else FANOUT_LIMIT
+            if name in created and not net.startswith("$") and len(members[net]) <= limit:
                 nets_of[name].add(net)
         for _ in range(30):
             moved = {}

@@ -40,6 +40,34 @@ proc hold_start {} {
   }
 }
 
+# Start nets whose pins the patch left as they were are held too, so that a
+# repair with a margin does not buffer nets that met their limits in the
+# start: a buffer that the patch's repair put on the gain memory's write
+# data A_DIN[51] was routed round the crowded pin row over about 600 um and
+# broke the pin's slew limit at sign-off. Nets that reach new cells stay
+# free, so the new logic's loads on start nets can still be buffered.
+proc hold_start_nets {} {
+  set ::held_nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::start_pins $name] && [dict get $::start_pins $name] eq [net_pins $net]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets $net
+    }
+  }
+  puts "held: [llength $::held_nets] start nets with their start pins"
+}
+
+proc release_start_nets {} {
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+  set ::held_nets {}
+}
+
 proc release_start {} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_cells [$inst getName]]} {
@@ -167,4 +195,252 @@ proc clear_changed_wires {path} {
   puts $file [join [lsort $touched] \n]
   close $file
   return [llength $touched]
+}
+
+# -----------------------------------------------------------------------------
+# Placement of new cells in the start's free space
+# -----------------------------------------------------------------------------
+
+# Free stretches of each row: the row less every placed cell, macro,
+# partition and placement blockage. Fill must be removed first.
+proc free_rows {skip} {
+  set ::free [dict create]
+  set ::row_orient [dict create]
+  set ::row_site [dict create]
+  set ::row_x0 [dict create]
+  set ::row_span [dict create]
+  set ::row_top [dict create]
+  set taken [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    dict set ::row_orient $y [$row getOrient]
+    dict set ::row_site $y [[$row getSite] getWidth]
+    dict set ::row_x0 $y [$box xMin]
+    dict lappend ::row_span $y [list [$box xMin] [$box xMax]]
+    dict set ::row_top $y [$box yMax]
+  }
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isFiller] || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set row_ys [lsort -integer [dict keys $::row_orient]]
+  set height [expr {[dict get $::row_top [lindex $row_ys 0]] - [lindex $row_ys 0]}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    # Rows lie on a regular pitch from the lowest one
+    set base [lindex $row_ys 0]
+    set first [expr {$base + (($y0 - $base) / $height) * $height}]
+    for {set y $first} {$y < $y1} {incr y $height} {
+      if {[dict exists $::row_orient $y] && [dict get $::row_top $y] > $y0} {
+        dict lappend taken $y [list $x0 $x1]
+      }
+    }
+  }
+  foreach y $row_ys {
+    set site [dict get $::row_site $y]
+    set busy [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    set stretches {}
+    foreach span [dict get $::row_span $y] {
+      lassign $span start end
+      set x $start
+      foreach piece $busy {
+        lassign $piece b0 b1
+        if {$b1 <= $x || $b0 >= $end} {
+          continue
+        }
+        if {$b0 > $x} {
+          lappend stretches [list $x $b0]
+        }
+        set x [expr {max($x, $b1)}]
+      }
+      if {$x < $end} {
+        lappend stretches [list $x $end]
+      }
+    }
+    # Ends on the row's site grid
+    set x0 [dict get $::row_x0 $y]
+    set snapped {}
+    foreach stretch $stretches {
+      lassign $stretch a b
+      set a [expr {$x0 + (($a - $x0 + $site - 1) / $site) * $site}]
+      set b [expr {$x0 + (($b - $x0) / $site) * $site}]
+      if {$b > $a} {
+        lappend snapped [list $a $b]
+      }
+    }
+    dict set ::free $y $snapped
+  }
+  set ::free_ys $row_ys
+}
+
+# The nearest free place for a cell of width w to (tx, ty), taken from the
+# free stretches; returns {x y}
+proc take_free {w tx ty} {
+  set best ""
+  set best_d 0
+  foreach y $::free_ys {
+    set dy [expr {abs($y - $ty)}]
+    if {$best ne "" && $dy >= $best_d} {
+      continue
+    }
+    set site [dict get $::row_site $y]
+    set x0 [dict get $::row_x0 $y]
+    set index 0
+    foreach stretch [dict get $::free $y] {
+      lassign $stretch a b
+      if {$b - $a >= $w} {
+        set x [expr {min(max($tx, $a), $b - $w)}]
+        set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+        if {$x < $a} {
+          incr x $site
+        }
+        set d [expr {abs($x - $tx) + $dy}]
+        if {$best eq "" || $d < $best_d} {
+          set best [list $x $y $index]
+          set best_d $d
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    error "no free place for a cell of width $w"
+  }
+  lassign $best x y index
+  lassign [lindex [dict get $::free $y] $index] a b
+  set pieces {}
+  if {$x > $a} {
+    lappend pieces [list $a $x]
+  }
+  if {$b > $x + $w} {
+    lappend pieces [list [expr {$x + $w}] $b]
+  }
+  dict set ::free $y [lreplace [dict get $::free $y] $index $index {*}$pieces]
+  return [list $x $y]
+}
+
+proc put {inst x y} {
+  $inst setOrient [dict get $::row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# New cells into the free space nearest their places. The registers behind
+# each new clock gate go first, each group gathered about its first
+# register, so that the group's clock net stays short; its clock buffer then
+# takes the place nearest its registers' centre and its gate the place
+# nearest the buffer. The other new cells follow, the largest first, each
+# nearest the place that the patch gave it.
+proc place_new_cells {} {
+  set new [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+      dict set new [$inst getName] $inst
+    }
+  }
+  free_rows $new
+  set done [dict create]
+  foreach name [lsort [dict keys $new]] {
+    set buffer [dict get $new $name]
+    if {![string match eco_gated_buf_* $name]} {
+      continue
+    }
+    set gate [[[$buffer findITerm A] getNet] getITerms]
+    set flops {}
+    set gates {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    foreach iterm $gate {
+      if {[$iterm isOutputSignal]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+    set sx 0
+    set sy 0
+    set count 0
+    foreach inst $flops {
+      if {$count == 0} {
+        lassign [$inst getLocation] tx ty
+      } else {
+        set tx [expr {$sx / $count}]
+        set ty [expr {$sy / $count}]
+      }
+      lassign [take_free [[$inst getMaster] getWidth] $tx $ty] x y
+      put $inst $x $y
+      dict set done [$inst getName] 1
+      incr sx $x
+      incr sy $y
+      incr count
+    }
+    lassign [take_free [[$buffer getMaster] getWidth] [expr {$sx / $count}] [expr {$sy / $count}]] x y
+    put $buffer $x $y
+    dict set done $name 1
+    foreach inst $gates {
+      lassign [take_free [[$inst getMaster] getWidth] $x $y] gx gy
+      put $inst $gx $gy
+      dict set done [$inst getName] 1
+    }
+  }
+  # Drivers of the new clock, reset and scan-enable branches (copies of
+  # clock gates and tree buffers) go last, each at its loads' centre
+  set drivers {}
+  dict for {name inst} $new {
+    if {![dict exists $done $name] && ([string match eco_gate_* $name] || [string match eco_tree_buf_* $name])} {
+      lappend drivers $name
+      dict set done $name 1
+    }
+  }
+  set rest {}
+  dict for {name inst} $new {
+    if {![dict exists $done $name]} {
+      set master [$inst getMaster]
+      lappend rest [list [expr {[$master getWidth] * [$master getHeight]}] $name $inst]
+    }
+  }
+  foreach item [lsort -integer -decreasing -index 0 [lsort -index 1 $rest]] {
+    set inst [lindex $item 2]
+    lassign [$inst getLocation] tx ty
+    lassign [take_free [[$inst getMaster] getWidth] $tx $ty] x y
+    put $inst $x $y
+  }
+  foreach name [lsort $drivers] {
+    set inst [dict get $new $name]
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          lassign [[$load getInst] getLocation] x y
+          incr sx $x
+          incr sy $y
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      set tx [expr {$sx / $count}]
+      set ty [expr {$sy / $count}]
+    } else {
+      lassign [$inst getLocation] tx ty
+    }
+    lassign [take_free [[$inst getMaster] getWidth] $tx $ty] x y
+    put $inst $x $y
+  }
+  puts "placed: [dict size $new] new cells in the start's free space"
 }

@@ -217,6 +217,11 @@ global_connect
 # Legalization
 # -----------------------------------------------------------------------------
 
+# Legalizing every new cell from its patch place scattered the row flags of
+# one clock gate over up to 300 um, since the places near the patch's centre
+# filled first; their clock then read 708 ps of slew. The new cells are put
+# in the free space first, each clock gate's registers together.
+place_new_cells
 legalize
 global_route -end_incremental
 check_placement
@@ -231,9 +236,12 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/patch_limits.rpt
 
 global_route -start_incremental
-# Repair buffers the new nets and sizes new cells; the start is held.
+# Repair buffers the new nets and sizes new cells; the start's cells, and
+# its nets that the patch did not reach, are held.
 hold_start
+hold_start_nets
 repair_design -slew_margin 20 -cap_margin 20
+release_start_nets
 release_start
 legalize
 global_route -end_incremental
