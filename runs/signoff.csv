@@ -19,17 +19,17 @@ dsb_top,bench_chip_interval_cycles,3
 dsb_top,bench_slots_per_partition,6
 dsb_top,bench_symbol_interval_cycles,2
 dsb_top,bench_uncontended_symbol_latency_cycles,483
-dsb_top,cell_area_um2,534925
+dsb_top,cell_area_um2,545318
 dsb_top,chip_interval_ratio,1
 dsb_top,core_area_um2,6.62319e+06
 dsb_top,die_area_um2,7.18802e+06
-dsb_top,excepted_endpoints,982
+dsb_top,excepted_endpoints,1238
 dsb_top,exceptions,8
-dsb_top,hold_slack_ns,0.096102
+dsb_top,hold_slack_ns,0.09476
 dsb_top,max_delays_ns,8.4
 dsb_top,period_ns,8.695
-dsb_top,power_mw,48.5084
-dsb_top,setup_slack_ns,0.494103
-dsb_top,synth_cells,15087
-dsb_top,timed_endpoints,34552
-dsb_top,wire_length_um,2.60867e+06
+dsb_top,power_mw,48.5733
+dsb_top,setup_slack_ns,0.740815
+dsb_top,synth_cells,15342
+dsb_top,timed_endpoints,35161
+dsb_top,wire_length_um,2.70055e+06

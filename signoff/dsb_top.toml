@@ -20,7 +20,8 @@ except = ["eco_*", "u_ls_update.row_written*", "u_ls_update.row_known6*", "u_ls_
 reason = "release 1.2 makes a row of the gain table that was not written since reset read as zero gains, by an ECO on release 1.1's routed top: new flags, clock gates and lookup, and a mask in front of the gain pin registers"
 
 # ECO bounds: no start cell moves or goes; the cells added stay within
-# twice the patch's own 313;
+# twice the patch's own 333 (its logic, clock buffers, and reset and
+# scan-enable buffers), the rest being repair's;
 # and the nets drawn again within 7% of the start's 27,489 (the patch's and
 # repair's nets, and the neighbours that the router moves aside for them)
 [[goal]]
@@ -33,7 +34,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 626
+max    = 666
 
 [[goal]]
 figure = "nets_rerouted"
