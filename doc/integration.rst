@@ -291,21 +291,26 @@ read, and a mask in front of the 63 gain pin registers. The partition, the
 ports and the memories are release 1.1's.
 
 The change goes into release 1.1's routed top as an ECO. The table below
-gives its figures from sign-off's frozen and slack checks against release
-1.1's routed top (ECO run record, section 4).
+gives its figures from sign-off's frozen and slack checks of ECO run 14
+against release 1.1's routed top (ECO run record, section 4). The new cells
+lie in the spine's free space about the centre gap of the memory row: each
+of the eight row clock gates drives its eight flags through a buffer of its
+own, and new reset and scan-enable loads hang from new buffers on the
+start's trees.
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-Cells added                        597, of which the patch's own 313
+Cells added                        589, of which the patch's own 333
 Cells removed, moved               none
-Cells resized in place             5
-Nets drawn again                   1,515 of 27,489
+Cells resized in place             7
+Nets drawn again                   1,650 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), from 1,768 to 1,833
                                    flip-flops, the new ones between
-                                   ``u_in_parse.desc_freq[12]`` and ``[26]``
-Setup slack, slow corner           +0.494 ns before, +0.724 ns after
-Hold slack, fast corner            +0.096 ns before, +0.080 ns after
+                                   ``u_in_parse.word0_start[13]`` and
+                                   ``u_ls_update.gain_pins[62]``
+Setup slack, slow corner           +0.494 ns before, +0.741 ns after
+Hold slack, fast corner            +0.096 ns before, +0.095 ns after
 =================================  =============================================
 
 A load of chain 3 now takes 1,833 shift cycles, 73.3 us at 40 ns.

@@ -71,4 +71,9 @@ top    eco 8      new nets at 0.4 ns transition               detailed route   -
 top    eco 9      setup uncertainty on patched registers      sign-off slack   +0.732   0      +0.036   --        0    --       dsb_top_eco
 top    eco 10     hold repair with the start free             sign-off slack   +0.762   0      +0.100   --        0    --       dsb_top_eco
 top    eco 11     database names, own-logic placement          sign-off slack   +0.724   0      +0.080   --        0    --       dsb_top_eco
+top    eco 12     buffer after each new clock gate            sign-off slack   +0.749   0      +0.087   --        0    --       dsb_top_eco
+top    eco 13     new cells into free space by group          sign-off slack   +0.741   0      +0.102   --        0    --       dsb_top_eco
+top    eco 14     own reset and scan-enable buffers           sign-off slack   +0.741   0      +0.095   --        0    --       dsb_top_eco
+top    eco 15     new clock branches from strong drivers      sign-off slack   +0.304   0      +0.068   --        0    --       dsb_top_eco
+top    eco 16     buf_8 for clock buffers of 3+ loads         sign-off slew    --       --     --       --        0    --       dsb_top_eco
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -29,9 +29,11 @@ Stage       Work                                                                
 ==========  ==================================================================  ==============
 patch       new netlist against the layout by random simulation; the changed    ``8_patch.odb``
             registers' cones copied, new loads of the clock, reset and scan
-            trees given drivers of their own; new cells legalized with the
-            start's cells locked; new flip-flops into a chain; design repair
-            on new cells; incremental global route
+            trees given drivers of their own, a buffer after each new clock
+            gate; new cells put into the start's free space, each gate's
+            flip-flops together, and legalized with the start's cells
+            locked; new flip-flops into a chain; design repair with the
+            start's cells and untouched nets held; incremental global route
 route       detailed route of the nets whose pins changed                       ``8_route.odb``
 repair      timing repair on extracted wires: sizing in place, new-logic        ``9_repair.odb``
             repair, hold repair, legalization with the start locked
@@ -65,6 +67,17 @@ Run  Change                                          Flow ns         Sign-off ns
      extra hold uncertainty                                                           over 64 fF, 271 nets partly extracted
 11   database names for new registers, placement     +0.789 +0.122   +0.724 +0.080    taken; one write-data pin over its
      by own logic, design repair on extracted wires                                   slew limit
+12   a buffer after each new clock gate; untouched   +0.788 +0.121   +0.749 +0.087    flags' clock slew 240 ps, their groups
+     start nets held in the patch's repair                                            scattered over up to 300 um
+13   new cells put into free space, each gate's      +0.792 +0.121   +0.741 +0.102    lookup register's clock 152 ps; a
+     flip-flops together                                                              write-data pin 1% over at the fast corner
+14   reset and scan-enable loads on buffers of       +0.787 +0.120   +0.741 +0.095    taken; slew and clock checks pass
+     their own; clock-gate copies and tree buffers
+     placed at their loads' centre
+15   new clock branches from strong drivers, a       +0.789 +0.121   +0.304 +0.068    dropped: start's latencies moved,
+     buf_8 for clock buffers                                                          setup 0.44 ns lower
+16   run 14 with a buf_8 for clock buffers of more   +0.782 +0.121   not signed off   dropped: a write-data net drawn round
+     than two loads; new gates never on a leaf                                        the gain memory, 0.994 ns slew
 ===  ==============================================  ==============  ===============  =========================================
 
 The causes, in order, were these.
@@ -106,55 +119,98 @@ The causes, in order, were these.
   lookup, so two memory outputs broke their 64 fF limit. Memories and nets
   with more members than the fanout limit no longer count, and each mask
   gate sits by its register (run 11).
+- Each new row clock gate drove its eight flags unbuffered, and sign-off
+  read 708 ps of clock slew at the typical corner against 150 ps (run 11).
+  A buffer now follows each new gate (run 12), which brought it to 240 ps:
+  the legalizer had scattered each gate's flags over 150 to 300 um, since
+  the places near the patch's centre filled first. The new cells are now
+  put into the start's free space before legalization: each gate's flags
+  first, gathered about the first of them, then its buffer at their centre
+  and the gate by the buffer, then the other new cells, the largest first
+  (run 13). The groups then spread over 50 to 100 um.
+- The write-data pin ``A_DIN[51]`` of the gain memory broke its 0.595 ns
+  slew limit in run 11. Its driver was not a start cell, as the record of
+  run 11 first said, but a buffer that the patch's design repair had put on
+  a start net that met its limit: at a 20% margin the repair buffered start
+  nets near their limits, and the router drew the new net round the crowded
+  pin row over about 600 um. The patch's repair now holds the start's nets
+  whose pins the patch left as they were (run 12), and the pin is inside its
+  limit.
+- In run 13 ``A_DIN[38]`` read 0.384 ns against 0.38 ns at the fast corner,
+  on a start net that the router had drawn again over 1,049 um where
+  release 1.1 drew it over 96 um, across the memory on TopMetal1. New
+  loads of the reset and scan-enable trees had joined the start's leaves
+  near the patch's centre, whose other loads lay on the far side of the
+  memory row, and their wires took the tracks over the memory. Those loads
+  now hang from buffers of their own, and clock-gate copies and tree
+  buffers are placed at their loads' centre, which also brought the lookup
+  register's clock slew from 152 ps to inside the limit (run 14).
+- Run 14 meets every sign-off item that was run on it, but its row flags'
+  clock arrives at 3.588 ns in the flat timing at the slow corner, where
+  the flow reads 3.09 ns, and sets the clock spread across the hierarchy at
+  0.860 ns against 0.7 ns. The eight row gates take their clock through one
+  buf_4 that hangs from a buf_1 on the fourth level of the least-squares
+  loop's gated tree and reaches them over about 400 um (0.265 pF, 0.43 ns
+  of slew at its output at sign-off). Run 15 hung the new branches from
+  strong drivers instead, with a buf_8: the flags came inside the start's
+  range, but the new loads on the tree's upper levels moved the latency of
+  1,346 start clock pins by more than 20 ps, and setup fell to +0.304 ns.
+  Run 16 kept run 14's source and gave that buffer a buf_8; the flow read
+  the flags at 2.98 ns at most, but the new wires moved the router again,
+  and it drew the gain memory's ``A_DIN[53]`` round the memory (0.994 ns of
+  slew against 0.595 ns). Both were dropped, and release 1.2 is run 14.
+  The router's detours of the memory's write-data nets, which cross the
+  memory on TopMetal1, come back whenever the patch's wires change; the
+  flow has no hold on those routes yet.
 
 4 Results
 =========
 
-The figures of run 11 are listed below, from sign-off's frozen and slack
-checks against release 1.1's routed top.
+The figures of run 14, the run that release 1.2 takes, are listed below,
+from sign-off's frozen and slack checks against release 1.1's routed top
+(``signoff run signoff/dsb_top.toml --only clocks,electrical,slack,frozen``).
 
 =================================  =====================================
 Figure                             Value
 =================================  =====================================
-Cells added                        597 (patch 313, repair 284)
+Cells added                        589 (patch 333, repair 256)
 Cells removed                      0
-Cells resized                      5
+Cells resized                      7
 Cells moved                        0
-Nets drawn again                   1,515 of 27,489
+Nets drawn again                   1,650 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), 1,768 to 1,833 flip-flops
-Setup, slow corner                 +0.494 to +0.724 ns
-Hold, fast corner                  +0.096 to +0.080 ns
-Stage run time                     4.8 to 8.5 min (routes 3 to 4 min each)
+Setup, slow corner                 +0.494 to +0.741 ns
+Hold, fast corner                  +0.096 to +0.095 ns
+Stage run time                     5.7 min (detailed routes 3.6 and 1.1 min)
 Top's own flow, floorplan to GDS   2.3 min
 =================================  =====================================
 
-The 65 new flip-flops (64 row flags and the lookup register) join chain 3
-between ``u_in_parse.desc_freq[12]`` and ``u_in_parse.desc_freq[26]``. Hold
-at the fast corner is 16 ps below release 1.1's, within the 20 ps that the
-release allows, and is set by a scan path into ``u_ls_update``.
-The ECO takes longer than the top's own flow because its detailed route
-works through the violations that the patch's nets leave in a crowded
-spine, where the full route starts clean.
+The patch's 333 cells are the copied logic, the 64 row flags, the lookup
+register, the eight row clock gates with a buffer each, one copy of the
+lookup stage's clock gate, and the buffers that drive the new loads of
+the clock, reset and scan-enable trees. The 65 new flip-flops join chain 3
+between ``u_in_parse.word0_start[13]`` and ``u_ls_update.gain_pins[62]``.
+Hold at the fast corner is 1 ps below release 1.1's, within the 20 ps that
+the release allows. The ECO takes longer than the top's own flow because
+its detailed route works through the violations that the patch's nets
+leave in a crowded spine, where the full route starts clean.
 
 The same RTL laid out from scratch by the top's flow (``make final-top``)
 is the control run. The flow's timing reads +0.554 and +0.117 ns there,
-against +0.789 and +0.122 ns for the ECO, and its design area is
-6,212,781 um2 against the ECO's 6,213,434 um2. The control's layout was not
+against +0.787 and +0.120 ns for run 14, and its design area is
+6,212,781 um2 against run 14's 6,213,287 um2. The control's layout was not
 signed off.
 
 5 Checks on the ECO'd top
 =========================
 
-A whole sign-off run of run 11's top (``signoff run signoff/dsb_top.toml``,
-started 20:20 UTC) had passed 29 checks when this record was written,
-LVS and the register comparison with the RTL among them. It had failed
-electrical and clocks (section 6), and its DRC, levels, goals, record and
-faults were still running; their results are not known here. The
-partition's whole run ended in SIGNOFF OPEN, 30 checks passed and its
-frozen check open (section 6).
-
-The project's own checks were run on run 11's layout; their results are
-listed below.
+On run 14 in the working tree, before the release run, sign-off's frozen,
+slack, electrical and clock checks passed, and a ``--record`` run of its
+bench, size, placement, slack, constraint, exception, power and routing
+checks passed and wrote the top's figures to ``runs/signoff.csv``
+(48.57 mW at the typical corner, against release 1.1's 48.51 mW). The
+project's own checks that were run on it are listed below; the release
+run repeats every one of them.
 
 ===================================  ==========================================
 Check                                Result
@@ -164,36 +220,27 @@ Check                                Result
                                      74 are new, exactly the patch's
 ``check-gain-x``                     259 of 259 symbols known and equal (release
                                      1.1's netlist: 259 of 259 unknown)
-``check-part-unchanged``             partition equal to release 1.1's
-``check-scan``                       16 of 16 chains shift through
-``check-scan-capture``               112,045 bits compared, none differ
+``check-scan``                       16 of 16 chains shift through; chain 3
+                                     holds 1,833 flip-flops
 ``checks`` (gated share)             99.73% of flip-flops behind clock gates
 ``check-sram-enables``               pass
 ``check-top-floorplan``              fails: 60.8% of the spine's rows
-``check-flat-timing``                fails: spread 0.980 ns; setup +0.724,
-                                     hold +0.080 ns
+``check-flat-timing``                func mode only: setup +0.741 ns, hold
+                                     +0.095 ns, spread 0.860 ns at the slow
+                                     corner (fails)
 ===================================  ==========================================
 
 6 Open items
 ============
 
-- Sign-off's slew limit at the gain memory's inputs fails on ``A_DIN[51]``
-  (0.632 ns against 0.595 ns at the slow corner). It is a start net that
-  the router drew again, and the flow's own timing reads it inside the
-  limit, so a repair to 20% or to 35% below the limit left it as it was.
-  Its driver is a start cell, which that repair holds.
-- Sign-off's clock slew limit fails on the 64 new row flags, up to 708 ps
-  against 150 ps at the typical corner. Each new row clock gate drives its
-  eight flags without a buffer, and the placement of new cells leaves out
-  nets with more members than the fanout limit, so the flags stand apart
-  from their gate.
-- The clock spread across the hierarchy is 0.980 ns at the slow corner,
-  over 0.7 ns (``check-flat-timing``), between two new branches: the lookup
-  register's clock at 2.712 ns, on the copy of its stage's gate, and a row
-  flag's at 3.692 ns, behind its unbuffered row gate. Flat setup and hold
-  are +0.724 and +0.080 ns over all 28,360 clock pins.
+- The clock spread across the hierarchy is 0.860 ns at the slow corner,
+  over 0.7 ns (``check-flat-timing``), from a partition snapshot memory's
+  clock at 2.727 ns to a row flag's at 3.588 ns (section 3, runs 14 to 16).
 - The spine's and channel's rows are 60.8% full, over the floorplan's 60%.
+  Release 1.1 stood at 59.6%, and the 65 new scan flip-flops alone take
+  0.46 points.
 - The partition's frozen check cannot run (see the pending list), and a
   byte comparison stands in.
-- Power ratios and the trees were not measured again on the ECO'd top, and
-  no release run has been made from a fresh clone.
+- The router draws the gain memory's write-data nets again whenever the
+  patch's wires change near them (runs 11, 13 and 16); the flow does not
+  hold those routes.
