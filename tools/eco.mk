@@ -204,3 +204,24 @@ equiv-eco: $(SYNTH_TOP)/eqcheck.done $(ECO_DIR)/final.v $(RELEASE_1_1_TOP)/final
 	$(PYTHON) scripts/eco_difference.py --before $(RELEASE_1_1_TOP)/final.v --after $(ECO_DIR)/final.v \
 	  --report $(ECO_DIR)/reports/patch.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	  > $(ECO_DIR)/reports/difference.txt; status=$$?; cat $(ECO_DIR)/reports/difference.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# New flip-flops on the scan chains
+# -----------------------------------------------------------------------------
+
+# Every flip-flop that the patch added lies on a chain of the ECO'd netlist.
+# The same check then runs on a copy of the chains with one new flip-flop's
+# record left out, and must fail there.
+.PHONY: check-eco-chain
+
+check-eco-chain: $(BUILD)/scan_chains/dsb_top.chains $(ECO_DIR)/patch.tcl
+	$(PYTHON) scripts/check_eco_chain.py --chains $< --report $(ECO_DIR)/reports/patch.txt
+	@bad=$(ECO_DIR)/reports/chains_one_left_out.txt; \
+	flop=$$(sed -n '/^new registers:/,/^$$/p' $(ECO_DIR)/reports/patch.txt | grep -m1 -F '$$_' | tr -d ' '); \
+	test -n "$$flop" || { echo "ECO CHAIN: the patch's report names no new flip-flop"; exit 1; }; \
+	grep -v -F " $$flop " $< > $$bad; \
+	if $(PYTHON) scripts/check_eco_chain.py --chains $$bad --report $(ECO_DIR)/reports/patch.txt > $$bad.log; then \
+	  cat $$bad.log; echo "ECO CHAIN FAIL: the check passed with $$flop left out"; exit 1; \
+	else \
+	  grep FAIL $$bad.log; echo "ECO CHAIN: fails as it should with $$flop left out"; \
+	fi
