@@ -331,6 +331,27 @@ Release 1.1 reads a row that has not been written since reset as the
 memory's unknown contents, so every symbol of the case is unknown. Release
 1.1's run is the check's failing case on a bad input.
 
+6.4 ECO stage
+-------------
+
+Two own checks judge the ECO of release 1.2 where the sign-off command
+does not; its frozen check judges the moved and removed start cells, and
+its routing check the unrouted nets.
+
+- ``make check-eco-chain`` reads the chain description traced from the
+  ECO'd netlist (``scripts/scan_chains.py``) and the patch's report, and
+  fails if a flip-flop that the patch added lies on no chain, or if either
+  file lacks its records. Each run also gives it a copy of the chain
+  description with one new flip-flop's record left out, and fails unless
+  the check fails there. On ECO run 14 it finds the 65 new flip-flops on
+  chain 3, of 1,833 flip-flops.
+- ``make check-part-unchanged`` compares the partition's DEF, LEF and
+  Liberty views with release 1.1's byte for byte, and its GDS record for
+  record apart from header dates. It stands in for the partition's frozen
+  check, which the sign-off command does not run on an unchanged layout.
+  A copy of the partition whose DEF had one cell moved
+  (``PART_UNCHANGED_TO`` set to that copy) failed it.
+
 7 Equivalence
 =============
 
