@@ -75,7 +75,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
 
-signoff-part: gds-part views-part
+# The partition's frozen check reads release 1.1's partition as its start
+signoff-part: gds-part views-part release-1.1
 	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: eco-top release-1.1
