@@ -33,9 +33,16 @@ $(RELEASE_1_1_DIR)/tree.done:
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_TREE)
 	touch $@
 
-# The partition, its views and the top, as release 1.1's make built them
+# The partition, its views and the top, as release 1.1's make built them.
+# Its make runs without this make's flags and exported paths, which would
+# otherwise point it at this tree's netlists and views (a clean release run
+# found release 1.1's top waiting for this tree's top netlist).
+RELEASE_1_1_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
+  -u TOP_DIR -u TOP_NETLIST -u PART_VIEWS -u PART_LEF -u PART_GDS -u PART_DIR -u PART_NETLIST -u THREADS \
+  -u ECO_SETUP_MARGIN -u ECO_HOLD_MARGIN -u ECO_PATCH_UNCERTAINTY -u ECO_PATCH_HOLD_UNCERTAINTY $(MAKE)
+
 $(RELEASE_1_1_DIR)/built: $(RELEASE_1_1_DIR)/tree.done
-	$(MAKE) -C $(RELEASE_1_1_TREE) gds-part views-part final-top > $(RELEASE_1_1_DIR)/make.log 2>&1 \
+	$(RELEASE_1_1_MAKE) -C $(RELEASE_1_1_TREE) gds-part views-part final-top > $(RELEASE_1_1_DIR)/make.log 2>&1 \
 	  || { tail -30 $(RELEASE_1_1_DIR)/make.log; exit 1; }
 	touch $@
 
