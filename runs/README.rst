@@ -76,4 +76,5 @@ top    eco 13     new cells into free space by group          sign-off slack   +
 top    eco 14     own reset and scan-enable buffers           sign-off slack   +0.741   0      +0.095   --        0    --       dsb_top_eco
 top    eco 15     new clock branches from strong drivers      sign-off slack   +0.304   0      +0.068   --        0    --       dsb_top_eco
 top    eco 16     buf_8 for clock buffers of 3+ loads         sign-off slew    --       --     --       --        0    --       dsb_top_eco
+top    eco 17     memory input nets held in the routes        sign-off slew    +0.577   0      +0.102   --        0    --       dsb_top_eco
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -78,6 +78,8 @@ Run  Change                                          Flow ns         Sign-off ns
      buf_8 for clock buffers                                                          setup 0.44 ns lower
 16   run 14 with a buf_8 for clock buffers of more   +0.782 +0.121   not signed off   dropped: a write-data net drawn round
      than two loads; new gates never on a leaf                                        the gain memory, 0.994 ns slew
+17   run 16 with the memory input nets that cross    +0.756 +0.121   +0.577 +0.102    dropped: a new row gate's enable net
+     a memory held as fixed wiring in both routes                                     drawn round instead, 3.4 ns slew
 ===  ==============================================  ==============  ===============  =========================================
 
 The causes, in order, were these.
@@ -158,7 +160,11 @@ The causes, in order, were these.
   Run 16 kept run 14's source and gave that buffer a buf_8; the flow read
   the flags at 2.98 ns at most, but the new wires moved the router again,
   and it drew the gain memory's ``A_DIN[53]`` round the memory (0.994 ns of
-  slew against 0.595 ns). Both were dropped, and release 1.2 is run 14.
+  slew against 0.595 ns). Run 17 held the start wiring of the memory
+  input nets that cross a memory (9 and 5 nets) as fixed in both routes of
+  run 16: those nets kept their routes, but the router then drew a new row
+  gate's enable net round the crowd, with 3.4 ns of slew at the slow
+  corner. All three were dropped, and release 1.2 is run 14.
   The router's detours of the memory's write-data nets, which cross the
   memory on TopMetal1, come back whenever the patch's wires change; the
   flow has no hold on those routes yet.
