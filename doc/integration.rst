@@ -26,8 +26,9 @@ figure names another run.
    :width: 330
    :alt: Routed layout of dsb_part
 
-The first picture shows the routed top level with its four partitions, the
-spine and the three 64x64 memories. The second shows one routed partition,
+The first picture shows the routed top level of release 1.2 (release 1.1's
+top with ECO run 14) with its four partitions, the spine and the three
+64x64 memories. The second shows one routed partition,
 1,658.40 x 831.60 um, with its two 512x32 snapshot memories at the south
 edge and its pins on the north edge (partition layout run 7).
 
@@ -323,6 +324,14 @@ GDS apart from its header dates. Release 1.2's top is built with
 and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
 scratch, as a control run that is not handed off.
 
-Release 1.2 has not been released: the items that are still open stand in
-``signoff/pending`` and in the ECO run record, section 6.
+Release 1.2 is commit ``c11e069``. Its release run from a clean checkout
+ended in SIGNOFF FAIL at both levels: the partition's frozen check cannot
+run on an unchanged layout (a fault of the sign-off command, with
+``make check-part-unchanged`` standing in), and the top's levels check
+reads that verdict. Every other sign-off check passed. The clock spread
+across the hierarchy (0.860 ns against 0.7 ns) and the spine's utilization
+(60.8% against 60%) are unmet; they and the partition's frozen check stand
+in ``signoff/pending`` and in the ECO run record, section 6. The release
+run's hand-off holds the ECO'd top's views, and the partition's files equal
+release 1.1's but for the dates in the GDS headers and the SPEF files.
 

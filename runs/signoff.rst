@@ -373,3 +373,98 @@ Flat hold (+0.094 ns) reads 2 ps below the top's own sign-off (+0.096 ns),
 which times the partitions by their Liberty views. The top's scan capture
 compares 155 more bits than at release 1.0, and masks 155 fewer behind
 memory reads.
+
+6 Release 1.2
+=============
+
+6.1 Release run from a clean checkout
+-------------------------------------
+
+A fresh clone of commit ``c11e069``, in a folder beside the locked limits
+and with an empty ``build/`` folder, ran ``make signoff SIGNOFF_FLAGS=--release``
+from 00:34 to 02:41 UTC on 2026-12-22 (2 h 7 min, with the own checks). It
+rebuilt the partition, release 1.1 from its commit, and release 1.2's top
+by ECO run 14 on release 1.1's routed top; the partition's DEF, release
+1.1's top DEF and the ECO'd top's DEF equal the working tree's byte for
+byte. The sign-off runs ended as below.
+
+::
+
+   SIGNOFF FAIL dsb_part (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL dsb_top (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+The lock check ran at both levels and passed. The partition's frozen check
+stopped with "frozen.start is the final layout itself": its start, release
+1.1's partition rebuilt from its commit, equals the final DEF byte for byte.
+That is a fault of the command on an unchanged layout and stands in
+``signoff/pending`` as a ``tool:`` row; a release run allows no open row,
+so the partition fails, and the top's levels check, which reads the
+partition's verdict, fails with it. Every other check of both levels
+passed. The top's run passed DRC (64 minutes into the run) and LVS, its
+frozen table against release 1.1's routed top, and its goals. The record
+check compared 20 figures with ``runs/signoff.csv``, all within 2%.
+
+The top's main figures, release 1.1 against release 1.2, both from release
+runs:
+
+==================================  ==============  ==============
+Figure                              1.1, run 29     1.2, ECO run 14
+==================================  ==============  ==============
+Checks passed, of those applying    30 of 30        31 of 32
+Setup slack, every mode and corner  +0.494 ns       +0.741 ns
+Hold slack, every mode and corner   +0.096 ns       +0.095 ns
+Largest clock slew (typical)        78 ps           97 ps
+Power on the full-load workload     48.51 mW        48.57 mW
+Static IR drop                      0.33%           0.33%
+Cell area                           534,925 um2     545,318 um2
+Wire length                         2.61 m          2.70 m
+Mutants caught, all and control     93.3%, 100%     93.3%, 100%
+Coverage, lines and branches        99.5%, 98.7%    99.5%, 98.8%
+Cells added, removed, moved         --              589, 0, 0
+Nets drawn again                    --              1,650 of 27,489
+==================================  ==============  ==============
+
+6.2 Own checks
+--------------
+
+The project's own checks ran in the same ``make signoff``, on the rebuilt
+layouts. Two failed, and stand in ``signoff/pending``.
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+``checks``                  pilot loop 29 cycles, update margin 40 cycles,
+                            no unknown control output (43), 99.73% gated
+``check-sram-enables``      0 faults in 11 macros and 3 workloads
+``check-part``              floorplan check passed
+``check-top-floorplan``     fails: 60.8% of the spine's and channel's rows
+``check-scan``              4 and 16 chains shifted through
+``check-scan-capture``      23,329 and 112,135 captured bits, none differ
+``check-power``             idle 7.2%, one partition 18.1%, against 87.72 mW
+                            at full load
+``check-flat-timing``       setup +0.741 ns, hold +0.095 ns; fails: spread
+                            0.860 ns (slow) and 0.324 ns (fast), from a
+                            partition snapshot memory's clock to a new row
+                            flag's, 28,360 of 28,360 clock pins
+``measure-trees``           reset 7 levels, 0.360 ns at a row flag; scan
+                            enable 8 levels, 1.560 ns at the copied clock
+                            gate ``eco_gate_575``
+``count-cells``             145,330 placed cells in all, 27,478 in the top
+``check-gain-x``            259 of 259 symbols known and equal to the model
+``check-part-unchanged``    partition equal to release 1.1's
+``check-eco-chain``         65 new flip-flops on chain 3 (1,833); fails as it
+                            should with one left out
+==========================  ====================================================
+
+The scan-enable slew of 1.560 ns at the copied clock gate is inside the
+gate's own limit, which sign-off's electrical check passed, but it is over
+eight times release 1.1's largest (0.182 ns): the copy takes its scan
+enable from the net of the gate that it copies, across the spine.
+``make equiv-eco`` is not among ``make signoff``'s steps; it ran in the
+working tree on the same layout (ECO run record, section 5).
+
+``make handoff`` then wrote 32 files, whose manifest names commit
+``c11e069``, both sign-off runs and their verdicts. The partition's files
+equal those of release 1.1's hand-off byte for byte, except the GDS, whose
+217 date records in its headers differ and whose other 4,218,969 records
+are equal, and the three SPEF files, whose ``*DATE`` lines differ.
