@@ -215,8 +215,9 @@ slack, electrical and clock checks passed, and a ``--record`` run of its
 bench, size, placement, slack, constraint, exception, power and routing
 checks passed and wrote the top's figures to ``runs/signoff.csv``
 (48.57 mW at the typical corner, against release 1.1's 48.51 mW). The
-project's own checks that were run on it are listed below; the release
-run repeats every one of them.
+project's own checks that were run on it are listed below. The release
+run (run record of the sign-off runs, section 6) repeated all of them but
+``equiv-eco``, which is not a step of ``make signoff``, on the same layout.
 
 ===================================  ==========================================
 Check                                Result
