@@ -30,6 +30,10 @@ SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_s
 FANOUT_LIMIT = 8
 LEAF_REACH = 150000
 TREE_BUFFER = "sg13g2_buf_4"
+CLOCK_TREE_BUFFER = "sg13g2_buf_8"
+# The weakest start clock buffer or inverter that a new clock branch hangs from
+CLOCK_SOURCE_STRENGTH = 4
+STRENGTH_RE = re.compile(r"_(?:buf|inv)_(\d+)$")
 GATE_COPY_SINKS = 128
 # A new clock gate drives its registers through a buffer of its own; the
 # gate and its registers are placed as one group of at most this many
@@ -449,6 +453,13 @@ class Patch:
                 return True
         return False
 
+    def strong_driver(self, net):
+        driver = self.layout.driver.get(net)
+        if not driver or not self.is_cell(driver[0]):
+            return False
+        match = STRENGTH_RE.search(self.layout.cell(driver[0]))
+        return bool(match) and int(match.group(1)) >= CLOCK_SOURCE_STRENGTH
+
     def net_distance(self, net, near):
         place = self.driver_place(net)
         if place is None or near is None:
@@ -607,6 +618,12 @@ class Patch:
         for name in new_registers:
             cell = self.new.cell(name)
             for pin, net in self.new.inputs_of(name):
+                value = self.new_values.net(net)
+                if pin == "CLK" and "lgcp" in cell and self.is_clock(self.equivalents.get(value, [])):
+                    # A new clock gate takes its clock from a buffer on the
+                    # tree's upper levels (see build_trees), never from a leaf
+                    self.connections.append((name, pin, self.defer(value)))
+                    continue
                 self.connections.append((name, pin, self.map_net(net, centre)))
         for name in new_registers:
             if self.new.cell(name) in SCAN_TWIN:
@@ -723,14 +740,25 @@ class Patch:
                         self.connections.append((copy, pin, net))
                 continue
             buffer = self.fresh("tree_buf")
-            self.cells.append((buffer, TREE_BUFFER, "buffer tree of " + self.connections[group[0]][1]))
+            nets = self.equivalents[value]
+            clock = self.is_clock(nets)
+            # A clock buffer with more than two loads is stronger: the eight
+            # new row clock gates lie up to 400 um apart, and on a buf_4
+            # their flags' clock came 0.5 ns behind the start's leaves at
+            # sign-off
+            master = CLOCK_TREE_BUFFER if clock and len(group) > 2 else TREE_BUFFER
+            self.cells.append((buffer, master, "buffer tree of " + self.connections[group[0]][1]))
             self.location[buffer] = centre
             self.connections.append((buffer, "X", output))
             # A clock buffer hangs from a level above the leaves, so that
             # its loads see about a leaf's latency
-            nets = self.equivalents[value]
-            if self.is_clock(nets):
+            if clock:
                 nets = [net for net in nets if not self.drives_sink(net)]
+                # and from a strong driver: on a buf_1 of the loop-gated
+                # tree the new branch's load made the start subtree below
+                # it (the gain pin registers) 0.3 ns later at sign-off
+                strong = [net for net in nets if self.strong_driver(net)]
+                nets = strong or nets
             candidates = sorted((self.spare(net) <= 0, self.net_distance(net, centre), net)
                                 for net in nets)
             full, _, source = candidates[0]

@@ -198,6 +198,85 @@ proc clear_changed_wires {path} {
 }
 
 # -----------------------------------------------------------------------------
+# Routing and limits on the routed database
+# -----------------------------------------------------------------------------
+
+# Routed length of every signal net, for the nets that the ECO drew again
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  }
+  return $lengths
+}
+
+proc write_wire_lengths {path} {
+  set file [open $path w]
+  dict for {name length} [wire_lengths] {
+    puts $file "$name $length"
+  }
+  close $file
+}
+
+proc read_wire_lengths {path} {
+  set lengths [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    dict set lengths [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $lengths
+}
+
+# Start nets into a memory's inputs whose driver lies beyond the memory
+# cross it on the top layers, where tracks are few; the router drew such
+# nets round the memory when the patch's wires took their tracks (up to
+# 1,049 um for 96). Their wiring is held as fixed during a detailed route.
+proc hold_memory_crossings {} {
+  set ::crossing {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match u_part* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pins_low [expr {[$inst getOrient] in {R0 MY}}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL" || [$net getWireType] ne "ROUTED"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] dx dy
+          if {($pins_low && $dy > [$box yMax]) || (!$pins_low && $dy < [$box yMin])} {
+            $net setWireType FIXED
+            lappend ::crossing $net
+          }
+        }
+      }
+    }
+  }
+  puts "route: [llength $::crossing] memory input nets held as fixed wiring"
+}
+
+proc release_memory_crossings {} {
+  foreach net $::crossing {
+    $net setWireType ROUTED
+  }
+  set ::crossing {}
+}
+
+proc route_held {drc_report} {
+  hold_memory_crossings
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  release_memory_crossings
+}
+
+# -----------------------------------------------------------------------------
 # Placement of new cells in the start's free space
 # -----------------------------------------------------------------------------
 

@@ -23,6 +23,9 @@ source $::env(ECO_PATCH)
 # -----------------------------------------------------------------------------
 
 record_start
+# Routed lengths of the start's nets, against which the closing stage
+# finds the nets that the ECO drew again
+write_wire_lengths $reports/start_wires.txt
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc constraints/dsb_top.func.sdc
 set_propagated_clock [all_clocks]
 source flow/top/routing.tcl
+source flow/eco/common.tcl
 
 set block   [ord::get_db_block]
 set reports $::env(ECO_DIR)/reports
@@ -17,7 +18,7 @@ set reports $::env(ECO_DIR)/reports
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/$::env(ECO_ROUTE_TO)_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+route_held $reports/$::env(ECO_ROUTE_TO)_drc.rpt
 
 check_antennas -report_file $reports/$::env(ECO_ROUTE_TO)_antennas.rpt
 
