@@ -39,7 +39,8 @@ $(RELEASE_1_1_DIR)/tree.done:
 # found release 1.1's top waiting for this tree's top netlist).
 RELEASE_1_1_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
   -u TOP_DIR -u TOP_NETLIST -u PART_VIEWS -u PART_LEF -u PART_GDS -u PART_DIR -u PART_NETLIST -u THREADS \
-  -u ECO_SETUP_MARGIN -u ECO_HOLD_MARGIN -u ECO_PATCH_UNCERTAINTY -u ECO_PATCH_HOLD_UNCERTAINTY $(MAKE)
+  -u ECO_SETUP_MARGIN -u ECO_HOLD_MARGIN -u ECO_PATCH_UNCERTAINTY -u ECO_PATCH_HOLD_UNCERTAINTY \
+  -u ECO_CLOSE_MARGIN -u ECO_CLOSE_ROUNDS $(MAKE)
 
 $(RELEASE_1_1_DIR)/built: $(RELEASE_1_1_DIR)/tree.done
 	$(RELEASE_1_1_MAKE) -C $(RELEASE_1_1_TREE) gds-part views-part final-top > $(RELEASE_1_1_DIR)/make.log 2>&1 \
@@ -71,6 +72,11 @@ export ECO_HOLD_MARGIN      ?= 0.12
 export ECO_PATCH_UNCERTAINTY      ?= 0.85
 export ECO_PATCH_HOLD_UNCERTAINTY ?= 0.25
 
+# Closing rounds on the routed ECO: slew and capacitance margins (percent)
+# for the nets that it drew, and the most rounds before the stage fails
+export ECO_CLOSE_MARGIN ?= 20
+export ECO_CLOSE_ROUNDS ?= 3
+
 PYTHON ?= python3
 
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -96,8 +102,10 @@ $(eval $(call content_stamp,$(ECO_DIR)/stamps/route.sha,\
   $(ECO_DIR)/stamps/patch.sha flow/eco/route.tcl,))
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/repair.sha,\
   $(ECO_DIR)/stamps/route.sha flow/eco/repair.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PATCH_UNCERTAINTY) $(ECO_PATCH_HOLD_UNCERTAINTY)))
+$(eval $(call content_stamp,$(ECO_DIR)/stamps/close.sha,\
+  $(ECO_DIR)/stamps/repair.sha flow/eco/close.tcl,$(ECO_CLOSE_MARGIN) $(ECO_CLOSE_ROUNDS)))
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/final.sha,\
-  $(ECO_DIR)/stamps/repair.sha flow/top/final.tcl $(wildcard $(PART_GDS)),))
+  $(ECO_DIR)/stamps/close.sha flow/top/final.tcl $(wildcard $(PART_GDS)),))
 
 # The patch: the new netlist's changed cones against release 1.1's layout
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.sha
@@ -116,8 +124,11 @@ $(ECO_DIR)/8_route.odb: $(ECO_DIR)/stamps/route.sha $(ECO_DIR)/8_patch.odb
 $(ECO_DIR)/9_repair.odb: $(ECO_DIR)/stamps/repair.sha $(ECO_DIR)/8_route.odb
 	$(call ECO_STAGE,repair,repair)
 
-$(ECO_DIR)/7_route.odb: $(ECO_DIR)/9_repair.odb
-	$(call ECO_STAGE,route_repair,route,ECO_ROUTE_FROM=9_repair ECO_ROUTE_TO=7_route)
+$(ECO_DIR)/9_route.odb: $(ECO_DIR)/9_repair.odb
+	$(call ECO_STAGE,route_repair,route,ECO_ROUTE_FROM=9_repair ECO_ROUTE_TO=9_route)
+
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/close.sha $(ECO_DIR)/9_route.odb
+	$(call ECO_STAGE,close,close)
 
 $(ECO_DIR)/7_route.def: $(ECO_DIR)/7_route.odb
 	test -f $@
