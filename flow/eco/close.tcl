@@ -6,12 +6,14 @@
 # Every detailed route of the ECO can move nets that it did not touch, and
 # the route after the repair had no repair after it: ECO run 17 left a new
 # row clock gate's enable net drawn round the gain memory with 3.4 ns of
-# slew at sign-off. Each round here extracts the routed top with the
+# slew at sign-off, and the routes of run 19 left a short and 17 nets over
+# an antenna ratio. Each round here extracts the routed top with the
 # technology LEF's cut resistances, buffers the nets that the ECO drew or
 # drew again and that come within the margins of their slew or capacitance
-# limits, and routes what changed. The nets that the ECO left as they were
-# and the cells already placed are held. It ends when a round finds nothing
-# to buffer, and fails if rounds run out first.
+# limits, gives the route's antenna violations diodes, and routes what
+# changed together with the nets of the last route's violations. The nets
+# that the ECO left as they were and the cells already placed are held. It
+# ends when a round finds nothing to do, and fails if rounds run out first.
 
 # The database takes each cut layer's resistance from the technology LEF at
 # a tenth of the LEF's value (Via1 reads 2 ohm where the LEF gives 20). The
@@ -63,12 +65,61 @@ set margin  $::env(ECO_CLOSE_MARGIN)
 lef_cut_resistances $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set start_lengths [read_wire_lengths $reports/start_wires.txt]
 
+# Nets that an antenna report lists with a violation
+proc antenna_nets {path} {
+  set names {}
+  set net ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line - name]} {
+      set net $name
+    } elseif {$net ne "" && [string match *VIOLATED* $line]} {
+      lappend names $net
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+proc listed_antennas {path count} {
+  set names [antenna_nets $path]
+  if {[llength $names] != $count} {
+    error "close: $path lists [llength $names] nets with a violation, where the check counted $count"
+  }
+  return $names
+}
+set start_antennas [listed_antennas $reports/start_antennas.rpt [string trim [read [open $reports/start_antennas.count]]]]
+
+# Nets named in a detailed route's violation report
+proc drc_nets {path} {
+  set names {}
+  if {![file exists $path]} {
+    error "close: no violation report $path"
+  }
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
 set closed 0
+set drc_report $reports/9_route_drc.rpt
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
   report_check_types -max_slew -max_capacitance -violators > $reports/close_${round}_limits.rpt
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  set count [check_antennas -report_file $reports/close_${round}_antennas.rpt]
+  set antennas 0
+  foreach name [listed_antennas $reports/close_${round}_antennas.rpt $count] {
+    if {$name ni $start_antennas} {
+      incr antennas
+    }
+  }
+  set shorted [drc_nets $drc_report]
 
   # The ECO's nets: new, or routed to another length than in the start
   set held {}
@@ -96,24 +147,48 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-  set added [expr {[llength [$block getInsts]] - $cells}]
-  puts "close: round $round, $free nets of the ECO free, $added cells added"
-
+  set buffers [expr {[llength [$block getInsts]] - $cells}]
   legalize
   global_route -end_incremental
+
+  # The route's antenna violations that the start does not have get
+  # diodes, as in the top's flow
+  set diodes 0
+  if {$antennas > 0} {
+    set before [llength [$block getInsts]]
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    set diodes [expr {[llength [$block getInsts]] - $before}]
+    legalize
+  }
+
+  # Nets that the route left in a violation are drawn again
   set touched [clear_changed_wires $reports/close_${round}_touched_nets.txt]
+  foreach name $shorted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "close: round $round, $free nets of the ECO free, $buffers buffers, $antennas antenna violations\
+    beyond the start's, $diodes diodes, [llength $shorted] nets in route violations, $touched nets to route"
+
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  if {$touched == 0} {
+  if {$touched == 0 && $antennas == 0} {
     set closed 1
     break
   }
-  route_held $reports/close_${round}_drc.rpt
+  if {$touched == 0} {
+    error "close: $antennas antenna violations that the diodes did not reach"
+  }
+  set drc_report $reports/close_${round}_drc.rpt
+  route_held $drc_report
 }
 
 if {!$closed} {
-  error "close: nets still within the margins after $rounds rounds"
+  error "close: limits, antennas or route violations left after $rounds rounds"
 }
 
 check_antennas -report_file $reports/close_antennas.rpt
