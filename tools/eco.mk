@@ -75,7 +75,7 @@ export ECO_PATCH_HOLD_UNCERTAINTY ?= 0.25
 # Closing rounds on the routed ECO: slew and capacitance margins (percent)
 # for the nets that it drew, and the most rounds before the stage fails
 export ECO_CLOSE_MARGIN ?= 20
-export ECO_CLOSE_ROUNDS ?= 3
+export ECO_CLOSE_ROUNDS ?= 4
 
 PYTHON ?= python3
 
@@ -103,7 +103,7 @@ $(eval $(call content_stamp,$(ECO_DIR)/stamps/route.sha,\
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/repair.sha,\
   $(ECO_DIR)/stamps/route.sha flow/eco/repair.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PATCH_UNCERTAINTY) $(ECO_PATCH_HOLD_UNCERTAINTY)))
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/close.sha,\
-  $(ECO_DIR)/stamps/repair.sha flow/eco/close.tcl,$(ECO_CLOSE_MARGIN) $(ECO_CLOSE_ROUNDS)))
+  $(ECO_DIR)/stamps/repair.sha flow/eco/close.tcl flow/eco/start_antennas.tcl,$(ECO_CLOSE_MARGIN) $(ECO_CLOSE_ROUNDS)))
 $(eval $(call content_stamp,$(ECO_DIR)/stamps/final.sha,\
   $(ECO_DIR)/stamps/close.sha flow/top/final.tcl $(wildcard $(PART_GDS)),))
 
@@ -127,7 +127,12 @@ $(ECO_DIR)/9_repair.odb: $(ECO_DIR)/stamps/repair.sha $(ECO_DIR)/8_route.odb
 $(ECO_DIR)/9_route.odb: $(ECO_DIR)/9_repair.odb
 	$(call ECO_STAGE,route_repair,route,ECO_ROUTE_FROM=9_repair ECO_ROUTE_TO=9_route)
 
-$(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/close.sha $(ECO_DIR)/9_route.odb
+# The start's own antenna violations, which the closing stage leaves alone
+$(ECO_DIR)/reports/start_antennas.count: $(RELEASE_1_1_TOP)/7_route.odb flow/eco/start_antennas.tcl
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(call ECO_STAGE,start_antennas,start_antennas)
+
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/close.sha $(ECO_DIR)/9_route.odb $(ECO_DIR)/reports/start_antennas.count
 	$(call ECO_STAGE,close,close)
 
 $(ECO_DIR)/7_route.def: $(ECO_DIR)/7_route.odb
