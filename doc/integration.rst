@@ -27,7 +27,7 @@ figure names another run.
    :alt: Routed layout of dsb_part
 
 The first picture shows the routed top level of release 1.2 (release 1.1's
-top with ECO run 14) with its four partitions, the spine and the three
+top with ECO run 20) with its four partitions, the spine and the three
 64x64 memories. The second shows one routed partition,
 1,658.40 x 831.60 um, with its two 512x32 snapshot memories at the south
 edge and its pins on the north edge (partition layout run 7).
@@ -292,8 +292,9 @@ read, and a mask in front of the 63 gain pin registers. The partition, the
 ports and the memories are release 1.1's.
 
 The change goes into release 1.1's routed top as an ECO. The table below
-gives its figures from sign-off's frozen and slack checks of ECO run 14
-against release 1.1's routed top (ECO run record, section 4). The new cells
+gives its figures from the top's sign-off run of ECO run 20 in release
+1.2's release run, against release 1.1's routed top (ECO run record,
+section 4). The new cells
 lie in the spine's free space about the centre gap of the memory row: each
 of the eight row clock gates drives its eight flags through a buffer of its
 own, and new reset and scan-enable loads hang from new buffers on the
@@ -302,16 +303,17 @@ start's trees.
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-Cells added                        589, of which the patch's own 333
+Cells added                        578, of which the patch's own 332
 Cells removed, moved               none
-Cells resized in place             7
-Nets drawn again                   1,650 of 27,489
+Cells resized in place             6
+Nets drawn again                   1,850 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), from 1,768 to 1,833
                                    flip-flops, the new ones between
                                    ``u_in_parse.word0_start[13]`` and
                                    ``u_ls_update.gain_pins[62]``
-Setup slack, slow corner           +0.494 ns before, +0.741 ns after
-Hold slack, fast corner            +0.096 ns before, +0.095 ns after
+Setup slack, slow corner           +0.494 ns before, +0.690 ns after
+Hold slack, fast corner            +0.096 ns before, +0.102 ns after
+Clock spread, hierarchy, slow      0.458 ns before, 0.589 ns after (flat)
 =================================  =============================================
 
 A load of chain 3 now takes 1,833 shift cycles, 73.3 us at 40 ns.
@@ -324,14 +326,16 @@ GDS apart from its header dates. Release 1.2's top is built with
 and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
 scratch, as a control run that is not handed off.
 
-Release 1.2 is commit ``c11e069``. Its release run from a clean checkout
-ended in SIGNOFF FAIL at both levels: the partition's frozen check cannot
-run on an unchanged layout (a fault of the sign-off command, with
-``make check-part-unchanged`` standing in), and the top's levels check
-reads that verdict. Every other sign-off check passed. The clock spread
-across the hierarchy (0.860 ns against 0.7 ns) and the spine's utilization
-(60.8% against 60%) are unmet; they and the partition's frozen check stand
-in ``signoff/pending`` and in the ECO run record, section 6. The release
-run's hand-off holds the ECO'd top's views, and the partition's files equal
-release 1.1's but for the dates in the GDS headers and the SPEF files.
+Release 1.2's latest release run, of commit ``75fac6d`` from a clean
+checkout, ended in SIGNOFF FAIL at both levels: the partition's frozen
+check cannot run on an unchanged layout (a fault of the sign-off command,
+with ``make check-part-unchanged`` standing in), and the top's levels
+check reads that verdict. Every other sign-off check passed. The spine's
+utilization (60.7% against 60%) is unmet; it and the partition's frozen
+check stand in ``signoff/pending`` and in the ECO run record, section 6.
+An earlier release run, of ``c11e069`` with ECO run 14, also left the
+clock spread across the hierarchy at 0.860 ns against 0.7 ns; ECO run 20
+brought it to 0.589 ns. The release run's hand-off holds the ECO'd top's
+views, and the partition's files equal release 1.1's but for the dates in
+the GDS headers and the SPEF files.
 

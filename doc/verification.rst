@@ -343,8 +343,8 @@ its routing check the unrouted nets.
   fails if a flip-flop that the patch added lies on no chain, or if either
   file lacks its records. Each run also gives it a copy of the chain
   description with one new flip-flop's record left out, and fails unless
-  the check fails there. On ECO run 14 it finds the 65 new flip-flops on
-  chain 3, of 1,833 flip-flops.
+  the check fails there. On ECO runs 14 and 20 it finds the 65 new
+  flip-flops on chain 3, of 1,833 flip-flops.
 - ``make check-part-unchanged`` compares the partition's DEF, LEF and
   Liberty views with release 1.1's byte for byte, and its GDS record for
   record apart from header dates. It stands in for the partition's frozen

@@ -77,4 +77,7 @@ top    eco 14     own reset and scan-enable buffers           sign-off slack   +
 top    eco 15     new clock branches from strong drivers      sign-off slack   +0.304   0      +0.068   --        0    --       dsb_top_eco
 top    eco 16     buf_8 for clock buffers of 3+ loads         sign-off slew    --       --     --       --        0    --       dsb_top_eco
 top    eco 17     memory input nets held in the routes        sign-off slew    +0.577   0      +0.102   --        0    --       dsb_top_eco
+top    eco 18     closing rounds after the last route         sign-off flat    +0.577   0      +0.102   --        0    --       dsb_top_eco
+top    eco 19     new clock branches from drive 4 or more     sign-off flat    +0.688   0      +0.102   --        1    --       dsb_top_eco
+top    eco 20     closing rounds route violations, antennas   sign-off flat    +0.690   0      +0.102   --        0    --       dsb_top_eco
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -37,7 +37,13 @@ patch       new netlist against the layout by random simulation; the changed    
 route       detailed route of the nets whose pins changed                       ``8_route.odb``
 repair      timing repair on extracted wires: sizing in place, new-logic        ``9_repair.odb``
             repair, hold repair, legalization with the start locked
-route       detailed route of the repaired nets                                 ``7_route.odb``
+route       detailed route of the repaired nets                                 ``9_route.odb``
+close       rounds of extraction with the technology LEF's cut resistances,     ``7_route.odb``
+            buffering of the ECO's nets within 20% of a slew or capacitance
+            limit, diodes for antenna violations that the start does not
+            have, and detailed route of what changed and of the nets in the
+            last route's violations, until a round finds nothing (at most
+            four)
 final       netlist, DEF and GDS as the top's flow writes them                  ``final.gds``
 ==========  ==================================================================  ==============
 
@@ -47,7 +53,9 @@ final       netlist, DEF and GDS as the top's flow writes them                  
 Each trial below started from release 1.1's routed top. Flow figures are the
 router's own timing after the last route; sign-off figures come from
 ``signoff run --only slack``. Release 1.1 reads +0.764 and +0.120 ns in the
-flow's timing and +0.494 and +0.096 ns at sign-off.
+flow's timing and +0.494 and +0.096 ns at sign-off. From run 18 the last
+route's timing is the closing stage's, whose extraction carries the
+technology LEF's cut resistances.
 
 ===  ==============================================  ==============  ===============  =========================================
 Run  Change                                          Flow ns         Sign-off ns      Outcome
@@ -80,6 +88,12 @@ Run  Change                                          Flow ns         Sign-off ns
      than two loads; new gates never on a leaf                                        the gain memory, 0.994 ns slew
 17   run 16 with the memory input nets that cross    +0.756 +0.121   +0.577 +0.102    dropped: a new row gate's enable net
      a memory held as fixed wiring in both routes                                     drawn round instead, 3.4 ns slew
+18   run 17 with closing rounds after the last       +0.741 +0.101   +0.577 +0.102    dropped: slew checks pass; the gain
+     route                                                                            pins' clock 0.3 ns later, spread 0.765
+19   run 18 with new clock branches from a buf_4 or  +0.760 +0.096   +0.688 +0.102    spread 0.590 ns; a short and 16 antenna
+     stronger start driver                                                            violations left by the last route
+20   run 19 with the closing stage routing the last  +0.760 +0.095   +0.690 +0.102    taken; spread 0.589 ns, every quick
+     route's violations and repairing antennas                                        sign-off check passes
 ===  ==============================================  ==============  ===============  =========================================
 
 The causes, in order, were these.
@@ -164,60 +178,112 @@ The causes, in order, were these.
   input nets that cross a memory (9 and 5 nets) as fixed in both routes of
   run 16: those nets kept their routes, but the router then drew a new row
   gate's enable net round the crowd, with 3.4 ns of slew at the slow
-  corner. All three were dropped, and release 1.2 is run 14.
+  corner. All three were dropped then, and the first release run took run
+  14; runs 18 to 20 build on run 17 again.
   The router's detours of the memory's write-data nets, which cross the
-  memory on TopMetal1, come back whenever the patch's wires change; the
-  flow has no hold on those routes yet.
+  memory on TopMetal1, come back whenever the patch's wires change.
+- Run 17's enable net, ``eco_cell_96/Y`` to row gate 4's ``GATE``, was
+  drawn round the gain memory by the route after the repair, and no stage
+  repaired after that route. The flow reads it at 3.02 ns against 2.51 ns
+  once the cut layers carry the technology LEF's resistance (the database
+  holds a tenth of it, and sign-off sets the LEF's values before its own
+  extraction). A closing stage now runs after the last route (run 18): it
+  frees the nets that the ECO added or drew to another length than the
+  start's, holds every other net and every placed cell, lets design
+  repair buffer the free nets within 20% of their limits, and routes the
+  changed nets again with the memory input nets held, until a round
+  buffers nothing. In run 18 the first round buffered that net and the
+  second found nothing; sign-off's electrical check passed. (Run 18's
+  closing stage first ran with a parser that read two of the seven cut
+  layers; its figures are from the second run, with all seven.) In run 19
+  the first round found nothing.
+- Run 18 moved the row flags' clock inside the start's range, but the
+  new branch's buf_8 hung from ``clkbuf_4_2__f__00583_``, a buf_1 whose
+  only load had been the leaf buffer over the gain pin registers' clock
+  gate. The new load took that buffer from a 15 um net to a 161 um net
+  with 36 fF, and the gain pin registers' clock came 0.3 ns later at
+  sign-off (``gain_pins[59]`` at 3.492 ns), which set the spread at
+  0.765 ns and the worst setup path, from ``gain_pins[13]``, at
+  +0.577 ns. Run 19 lets a new clock branch hang only from a start
+  buffer or inverter of drive 4 or more: the buf_8 now hangs from
+  ``clkbuf_4_1__f__00583_``, a buf_16 whose net already reaches a leaf
+  buffer beside the new buffer. Run 15 had also preferred strong drivers,
+  but with a buf_8 for every new clock buffer and the row gates still on
+  leaf nets; its new loads on upper levels moved 1,346 start clock pins.
+  In run 19 the flags' clock and the gain pins' are inside the start's
+  range: the spread is 0.590 ns, from the new lookup register
+  ``row_known6`` (2.654 ns) to ``gain_pins[49]`` (3.244 ns). Both detailed
+  routes took longer than in run 14 (12.1 and 8.3 min against 3.6 and
+  1.1 min).
+- Run 19's route after the repair ended with one Metal2 short (``net12752``
+  against ``eco_net_159``) that its six rounds did not clear, and with 17
+  nets over an antenna ratio; sign-off's antenna check failed 16 of them
+  (``scan_en`` at a ratio of 398 against 200 on TopMetal1 among them). The
+  closing round had found nothing to buffer and so did not route. Each
+  round of the closing stage now destroys the wires of the nets that the
+  last route's violation report names, and gives diodes to the antenna
+  violations that the start does not have: the flow's check finds one in
+  release 1.1's top (``_00191_``), which sign-off passes, and a make step
+  checks the start for it. The stage ends when a round has nothing to
+  buffer, no net to route and no new antenna violation. In run 20, on run
+  19's routed database, the first round gave one diode and rerouted three
+  nets, and the antenna repair moved 178 nets' global routes to other
+  layers; the second round found nothing. The stage took 27 s.
 
 4 Results
 =========
 
-The figures of run 14, the run that release 1.2 takes, are listed below,
-from sign-off's frozen and slack checks against release 1.1's routed top
-(``signoff run signoff/dsb_top.toml --only clocks,electrical,slack,frozen``).
+The figures of run 20, the run that release 1.2 takes, are listed below,
+from the top's sign-off run in release 1.2's release run (run record of
+the sign-off runs, section 7), against release 1.1's routed top.
 
 =================================  =====================================
 Figure                             Value
 =================================  =====================================
-Cells added                        589 (patch 333, repair 256)
+Cells added                        578 (patch 332, the rest repair's and
+                                   the closing stage's diode)
 Cells removed                      0
-Cells resized                      7
+Cells resized                      6
 Cells moved                        0
-Nets drawn again                   1,650 of 27,489
+Nets drawn again                   1,850 of 27,489
 Scan chain                         chain 3 (``scan_in[3]``), 1,768 to 1,833 flip-flops
-Setup, slow corner                 +0.494 to +0.741 ns
-Hold, fast corner                  +0.096 to +0.095 ns
-Stage run time                     5.7 min (detailed routes 3.6 and 1.1 min)
+Setup, slow corner                 +0.494 to +0.690 ns
+Hold, fast corner                  +0.096 to +0.102 ns
+Clock spread across the hierarchy  0.458 to 0.589 ns (slow corner, flat timing)
+Stage run time                     21 min (detailed routes 11.5, 7.8 and 0.2 min)
 Top's own flow, floorplan to GDS   2.3 min
 =================================  =====================================
 
-The patch's 333 cells are the copied logic, the 64 row flags, the lookup
+The patch's 332 cells are the copied logic, the 64 row flags, the lookup
 register, the eight row clock gates with a buffer each, one copy of the
 lookup stage's clock gate, and the buffers that drive the new loads of
-the clock, reset and scan-enable trees. The 65 new flip-flops join chain 3
-between ``u_in_parse.word0_start[13]`` and ``u_ls_update.gain_pins[62]``.
-Hold at the fast corner is 1 ps below release 1.1's, within the 20 ps that
-the release allows. The ECO takes longer than the top's own flow because
-its detailed route works through the violations that the patch's nets
-leave in a crowded spine, where the full route starts clean.
+the clock, reset and scan-enable trees. The bound on cells added, 666, was
+set as twice run 14's patch of 333 cells and was left as it was. The 65
+new flip-flops join chain 3 between ``u_in_parse.word0_start[13]`` and
+``u_ls_update.gain_pins[62]``. The ECO takes longer than the top's own
+flow because its detailed routes work through the violations that the
+patch's nets leave in a crowded spine, where the full route starts clean;
+with the memory input nets held (from run 17) the first route took 11.5
+min against run 14's 3.6 min.
 
 The same RTL laid out from scratch by the top's flow (``make final-top``)
 is the control run. The flow's timing reads +0.554 and +0.117 ns there,
-against +0.787 and +0.120 ns for run 14, and its design area is
-6,212,781 um2 against run 14's 6,213,287 um2. The control's layout was not
-signed off.
+against +0.787 and +0.120 ns for run 14 and +0.760 and +0.095 ns for run
+20 (whose figures carry the technology LEF's cut resistances), and its
+design area is 6,212,781 um2 against run 14's 6,213,287 um2 and run 20's
+6,213,100 um2. The control's layout was not signed off.
 
 5 Checks on the ECO'd top
 =========================
 
-On run 14 in the working tree, before the release run, sign-off's frozen,
-slack, electrical and clock checks passed, and a ``--record`` run of its
-bench, size, placement, slack, constraint, exception, power and routing
-checks passed and wrote the top's figures to ``runs/signoff.csv``
-(48.57 mW at the typical corner, against release 1.1's 48.51 mW). The
-project's own checks that were run on it are listed below. The release
-run (run record of the sign-off runs, section 6) repeated all of them but
-``equiv-eco``, which is not a step of ``make signoff``, on the same layout.
+On run 20 in the working tree, before the release run, sign-off's frozen,
+slack, electrical, clock, antenna and routing checks passed, and then its
+layout, decks and logic groups (DRC and LVS among them). The release run
+(run record of the sign-off runs, section 7) rebuilt the same layout, byte
+for byte, and ran every sign-off check and own check below but
+``equiv-eco``, which is not a step of ``make signoff`` and ran in the
+working tree. Run 14's figures, from the first release run, are in
+section 6 of that record.
 
 ===================================  ==========================================
 Check                                Result
@@ -231,23 +297,27 @@ Check                                Result
                                      holds 1,833 flip-flops
 ``checks`` (gated share)             99.73% of flip-flops behind clock gates
 ``check-sram-enables``               pass
-``check-top-floorplan``              fails: 60.8% of the spine's rows
-``check-flat-timing``                func mode only: setup +0.741 ns, hold
-                                     +0.095 ns, spread 0.860 ns at the slow
-                                     corner (fails)
+``check-top-floorplan``              fails: 60.7% of the spine's rows
+``check-flat-timing``                setup +0.690 ns, hold +0.101 ns, spread
+                                     0.589 ns (slow) and 0.247 ns (fast)
 ===================================  ==========================================
 
 6 Open items
 ============
 
-- The clock spread across the hierarchy is 0.860 ns at the slow corner,
-  over 0.7 ns (``check-flat-timing``), from a partition snapshot memory's
-  clock at 2.727 ns to a row flag's at 3.588 ns (section 3, runs 14 to 16).
-- The spine's and channel's rows are 60.8% full, over the floorplan's 60%.
+- The spine's and channel's rows are 60.7% full, over the floorplan's 60%.
   Release 1.1 stood at 59.6%, and the 65 new scan flip-flops alone take
-  0.46 points.
+  0.46 points. The start's cells stay where they are, so an ECO of this
+  change cannot bring the figure back under 60%.
 - The partition's frozen check cannot run (see the pending list), and a
   byte comparison stands in.
-- The router draws the gain memory's write-data nets again whenever the
-  patch's wires change near them (runs 11, 13 and 16); the flow does not
-  hold those routes.
+- The router draws nets that cross the gain memory again whenever the
+  patch's wires change near them (runs 11, 13, 16 and 17). The memory's
+  input nets are now held during each route, and the closing stage repairs
+  what the routes leave over a limit, but other nets can still be drawn
+  round the memory.
+- The copied clock gate ``eco_gate_575`` reads 1.165 ns of slew on its
+  scan enable at the slow corner, inside its limit but over six times
+  release 1.1's largest.
+- The first detailed route takes 11.5 min, against 3.6 min in run 14,
+  with the memory input nets held.

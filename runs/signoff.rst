@@ -468,3 +468,100 @@ working tree on the same layout (ECO run record, section 5).
 equal those of release 1.1's hand-off byte for byte, except the GDS, whose
 217 date records in its headers differ and whose other 4,218,969 records
 are equal, and the three SPEF files, whose ``*DATE`` lines differ.
+
+7 Release 1.2, second release run
+=================================
+
+7.1 Release run from a clean checkout
+-------------------------------------
+
+The first release run (section 6) left the clock spread across the
+hierarchy at 0.860 ns. ECO runs 15 to 20 (ECO run record, section 3)
+changed the new clock branch and added the closing stage. A fresh clone of
+commit ``75fac6d``, in a folder beside the locked limits and with an empty
+``build/`` folder, ran ``make signoff SIGNOFF_FLAGS=--release`` from 04:21
+to 06:48 UTC on 2026-12-22 (2 h 27 min, with the own checks). It rebuilt
+the partition, release 1.1 from its commit, and release 1.2's top by ECO
+run 20; the ECO'd top's DEF equals the working tree's byte for byte. The
+sign-off runs ended as below.
+
+::
+
+   SIGNOFF FAIL dsb_part (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL dsb_top (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+The lock check ran at both levels and passed. The partition's frozen check
+stopped again with "frozen.start is the final layout itself" (sign-off
+1.6d); it was also run alone in the working tree at the start of the
+session, with the same result, and stays a ``tool:`` row in
+``signoff/pending``. A start given as release 1.1's database rather than
+its DEF was tried there too: the command's own layout tool cannot read that
+database ("incompatible database schema revision"). As in section 6, the
+partition fails on the open row and the top's levels check on the
+partition's verdict. Every other check of both levels passed; the top's
+DRC passed 60 minutes into its run, and LVS, its frozen table and its
+goals passed. The record check compared 20 figures with
+``runs/signoff.csv`` (written from ECO run 14), all within 2%.
+
+==================================  ==============  ==============  ==============
+Figure                              1.1, run 29     1.2, ECO 14     1.2, ECO 20
+==================================  ==============  ==============  ==============
+Checks passed, of those applying    30 of 30        31 of 32        31 of 32
+Setup slack, every mode and corner  +0.494 ns       +0.741 ns       +0.690 ns
+Hold slack, every mode and corner   +0.096 ns       +0.095 ns       +0.102 ns
+Largest clock slew (typical)        78 ps           97 ps           94 ps
+Power on the full-load workload     48.51 mW        48.57 mW        48.59 mW
+Static IR drop                      0.33%           0.33%           0.33%
+Cell area                           534,925 um2     545,318 um2     545,136 um2
+Wire length                         2.61 m          2.70 m          2.70 m
+Mutants caught, all and control     93.3%, 100%     93.3%, 100%     93.3%, 100%
+Coverage, lines and branches        99.5%, 98.7%    99.5%, 98.8%    99.5%, 98.8%
+Cells added, removed, moved         --              589, 0, 0       578, 0, 0
+Nets drawn again of 27,489          --              1,650           1,850
+==================================  ==============  ==============  ==============
+
+7.2 Own checks
+--------------
+
+The project's own checks ran in the same ``make signoff``, on the rebuilt
+layouts. One failed and stands in ``signoff/pending``.
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+``checks``                  pilot loop 29 cycles, update margin 40 cycles,
+                            no unknown control output (43), 99.73% gated
+``check-sram-enables``      0 faults in 11 macros and 3 workloads
+``check-part``              floorplan check passed
+``check-top-floorplan``     fails: 60.7% of the spine's and channel's rows
+``check-scan``              4 and 16 chains shifted through
+``check-scan-capture``      23,329 and 112,135 captured bits, none differ
+``check-power``             idle 7.2%, one partition 18.1%, against 87.73 mW
+                            at full load
+``check-flat-timing``       setup +0.690 ns, hold +0.101 ns; spread 0.589 ns
+                            (slow) and 0.247 ns (fast), 28,360 of 28,360
+                            clock pins
+``measure-trees``           reset 7 levels, 0.454 ns at a row flag; scan
+                            enable 8 levels, 1.165 ns at the copied clock
+                            gate ``eco_gate_575``
+``count-cells``             145,319 placed cells in all, 27,467 in the top
+``check-gain-x``            259 of 259 symbols known and equal to the model
+``check-part-unchanged``    partition equal to release 1.1's
+``check-eco-chain``         65 new flip-flops on chain 3 (1,833); fails as it
+                            should with one left out
+==========================  ====================================================
+
+The slow-corner spread now runs from the new lookup register
+``row_known6`` (2.652 ns) to a gain pin register (3.241 ns), both top
+sinks; the partitions' sinks lie between 2.727 and 3.106 ns. The
+scan-enable slew at the copied clock gate, 1.165 ns, is inside the gate's
+limit, which sign-off's electrical check passed, but still over six times
+release 1.1's largest (0.182 ns). ``make equiv-eco`` is not among
+``make signoff``'s steps; it ran in the working tree on the same layout
+(ECO run record, section 5).
+
+``make handoff`` then wrote 32 files (570.9 MB), whose manifest names
+commit ``75fac6d``, both sign-off runs and their verdicts. The partition's
+files equal those of release 1.1's hand-off byte for byte, except the GDS,
+whose 217 date records in its headers differ and whose other records are
+equal, and the three SPEF files, whose ``*DATE`` lines differ.
