@@ -248,3 +248,28 @@ check-eco-chain: $(BUILD)/scan_chains/dsb_top.chains $(ECO_DIR)/patch.tcl
 	else \
 	  grep FAIL $$bad.log; echo "ECO CHAIN: fails as it should with $$flop left out"; \
 	fi
+
+# -----------------------------------------------------------------------------
+# The closing stage's stop on work left over
+# -----------------------------------------------------------------------------
+
+# The closing stage, given one round on a copy of the route after the
+# repair, must stop with an error when that round leaves work (a route of
+# changed nets, whose violations and antennas the next round would judge).
+.PHONY: check-close-fails
+CLOSE_TRIAL := $(ECO_DIR)/close_trial
+
+check-close-fails: $(ECO_DIR)/9_route.odb $(ECO_DIR)/reports/start_antennas.count
+	rm -rf $(CLOSE_TRIAL)
+	mkdir -p $(CLOSE_TRIAL)/reports $(CLOSE_TRIAL)/logs
+	cp $(ECO_DIR)/9_route.odb $(CLOSE_TRIAL)/
+	cp $(ECO_DIR)/reports/start_wires.txt $(ECO_DIR)/reports/start_antennas.rpt \
+	  $(ECO_DIR)/reports/start_antennas.count $(ECO_DIR)/reports/9_route_drc.rpt $(CLOSE_TRIAL)/reports/
+	@if ECO_CLOSE_ROUNDS=1 ECO_DIR=$(CLOSE_TRIAL) THREADS=$(ECO_THREADS) taskset -c $(ECO_CORES) $(LAYPNR) \
+	  -threads $(ECO_THREADS) -exit -log $(CLOSE_TRIAL)/logs/close.log flow/eco/close.tcl > /dev/null; then \
+	  echo "CLOSE FAIL: one round that left work ended without an error"; exit 1; \
+	fi; \
+	grep -q "left after 1 rounds\|did not reach" $(CLOSE_TRIAL)/logs/close.log \
+	  || { tail -5 $(CLOSE_TRIAL)/logs/close.log; echo "CLOSE FAIL: the stage stopped for another reason"; exit 1; }; \
+	grep -h "^close: round" $(CLOSE_TRIAL)/logs/close.log; \
+	echo "CLOSE: stops as it should when one round leaves work"
