@@ -300,6 +300,11 @@ Check                                Result
 ``check-top-floorplan``              fails: 60.7% of the spine's rows
 ``check-flat-timing``                setup +0.690 ns, hold +0.101 ns, spread
                                      0.589 ns (slow) and 0.247 ns (fast)
+``check-close-fails``                the closing stage, given one round on a
+                                     copy of run 20's route after the repair,
+                                     stops with "limits, antennas or route
+                                     violations left after 1 rounds" (working
+                                     tree only)
 ===================================  ==========================================
 
 6 Open items
