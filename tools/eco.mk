@@ -162,10 +162,26 @@ $(ECO_DIR)/views/dsb_top.lef: $(ECO_DIR)/views/dsb_top_slow.lib
 # Partition against release 1.1
 # -----------------------------------------------------------------------------
 
+# Sign-off's frozen check of the partition starts from release 1.1's routed
+# partition, written as a database that sign-off's reader takes. The step
+# fails if the database's cell count, or its count of signal and supply nets,
+# differs from the DEF's headers.
+RELEASE_1_1_PART_START := $(RELEASE_1_1_DIR)/part_start.odb
+OPENROAD               ?= openroad
+
+$(RELEASE_1_1_PART_START): $(RELEASE_1_1_PART)/final.def flow/eco/part_start.tcl
+	START_DEF=$(RELEASE_1_1_PART)/final.def START_DB=$@.tmp \
+	  $(OPENROAD) -exit -no_init flow/eco/part_start.tcl > $(RELEASE_1_1_DIR)/part_start.log 2>&1 \
+	  || { tail -30 $(RELEASE_1_1_DIR)/part_start.log; exit 1; }
+	cells=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;$$/\1/p' $<); nets=$$(awk '/^(SPECIAL)?NETS [0-9]+ ;$$/ { n += $$2 } END { print n }' $<); \
+	grep -qx "start database: $$cells cells, $$nets nets" $(RELEASE_1_1_DIR)/part_start.log \
+	  || { echo "part_start: the database's counts differ from the DEF's ($$cells cells, $$nets nets)"; exit 1; }
+	mv $@.tmp $@
+
 # The partition's layout and views must equal release 1.1's byte for byte,
 # and its GDS record for record apart from the dates that each write stamps
-# into its headers. This stands in for sign-off's frozen check of the
-# partition, which refuses a start that is the same as the final layout.
+# into its headers. Sign-off's frozen check compares the layout; this one
+# compares the views and the GDS as well.
 PART_UNCHANGED_FILES := final.def views/dsb_part.lef \
                         $(foreach corner,slow typ fast,views/dsb_part_$(corner).lib)
 PART_UNCHANGED_FROM  ?= $(RELEASE_1_1_PART)
