@@ -76,7 +76,7 @@ signoff:
 	echo "SIGNOFF STEPS PASSED"
 
 # The partition's frozen check reads release 1.1's partition as its start
-signoff-part: gds-part views-part release-1.1
+signoff-part: gds-part views-part release-1.1 $(RELEASE_1_1_PART_START)
 	$(SIGNOFF) run signoff/dsb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: eco-top release-1.1

@@ -72,9 +72,11 @@ synth = "build/synth/dsb_part/dsb_part.v"
 def   = "build/dsb_part/final.def"
 gds   = "build/dsb_part/final.gds"
 
-# The partition is release 1.1's, untouched by release 1.2's ECO of the top
+# The partition is release 1.1's, untouched by release 1.2's ECO of the top.
+# The start is release 1.1's routed partition, rebuilt from its commit and
+# written as a database (make build/release-1.1/part_start.odb).
 [frozen]
-start  = "build/release-1.1/tree/build/dsb_part/final.def"
+start  = "build/release-1.1/part_start.odb"
 keep   = ["netlist", "placement", "base_layers", "pins", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 reason = "release 1.2 changes only the top; the partition must be release 1.1's, cell for cell and wire for wire"
