@@ -326,16 +326,20 @@ GDS apart from its header dates. Release 1.2's top is built with
 and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
 scratch, as a control run that is not handed off.
 
-Release 1.2's latest release run, of commit ``75fac6d`` from a clean
-checkout, ended in SIGNOFF FAIL at both levels: the partition's frozen
-check cannot run on an unchanged layout (a fault of the sign-off command,
-with ``make check-part-unchanged`` standing in), and the top's levels
-check reads that verdict. Every other sign-off check passed. The spine's
-utilization (60.7% against 60%) is unmet; it and the partition's frozen
-check stand in ``signoff/pending`` and in the ECO run record, section 6.
-An earlier release run, of ``c11e069`` with ECO run 14, also left the
-clock spread across the hierarchy at 0.860 ns against 0.7 ns; ECO run 20
-brought it to 0.589 ns. The release run's hand-off holds the ECO'd top's
-views, and the partition's files equal release 1.1's but for the dates in
-the GDS headers and the SPEF files.
+Release 1.2's release run, of commit ``9433227`` from a clean checkout
+beside the locked limits, ended in SIGNOFF PASS at both levels, with the
+lock check run and passed at both. The partition's frozen check passed
+against a start database written from release 1.1's rebuilt partition DEF;
+with the DEF itself as the start, the sign-off command stopped with
+"frozen.start is the final layout itself", and the earlier release runs of
+``c11e069`` and ``75fac6d`` ended in SIGNOFF FAIL at both levels on that
+alone. The release run of ``c11e069``, with ECO run 14, also left the clock
+spread across the hierarchy at 0.860 ns against 0.7 ns; ECO run 20 brought
+it to 0.589 ns. The spine's utilization (60.7% against 60%) is unmet and
+stands in ``signoff/pending`` and in the ECO run record, section 6. The
+release run's hand-off holds the ECO'd top's views, with a manifest that
+names commit ``9433227``. In the release run of ``75fac6d``, with the same
+partition flow, the partition's files equalled release 1.1's but for the
+dates in the GDS headers and the SPEF files (run record of the sign-off
+runs, sections 7 and 8).
 

@@ -347,9 +347,10 @@ its routing check the unrouted nets.
   flip-flops on chain 3, of 1,833 flip-flops.
 - ``make check-part-unchanged`` compares the partition's DEF, LEF and
   Liberty views with release 1.1's byte for byte, and its GDS record for
-  record apart from header dates. It stands in for the partition's frozen
-  check, which the sign-off command does not run on an unchanged layout.
-  A copy of the partition whose DEF had one cell moved
+  record apart from header dates. Sign-off's frozen check judges the
+  partition's netlist, placement and routing against a start database
+  written from release 1.1's rebuilt partition DEF; this comparison adds
+  the abstract, timing views and GDS that the hand-off carries. A copy of the partition whose DEF had one cell moved
   (``PART_UNCHANGED_TO`` set to that copy) failed it.
 
 7 Equivalence

@@ -314,8 +314,11 @@ Check                                Result
   Release 1.1 stood at 59.6%, and the 65 new scan flip-flops alone take
   0.46 points. The start's cells stay where they are, so an ECO of this
   change cannot bring the figure back under 60%.
-- The partition's frozen check cannot run (see the pending list), and a
-  byte comparison stands in.
+- The partition's frozen check did not run in ECO runs 14 to 20: with
+  release 1.1's DEF as its start, byte for byte the final DEF, the sign-off
+  command stopped with "frozen.start is the final layout itself". Its start
+  is now a database written from that DEF, and on it the check passed 11 of
+  11 items (run record of the sign-off runs, section 8).
 - The router draws nets that cross the gain memory again whenever the
   patch's wires change near them (runs 11, 13, 16 and 17). The memory's
   input nets are now held during each route, and the closing stage repairs

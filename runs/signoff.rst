@@ -565,3 +565,82 @@ commit ``75fac6d``, both sign-off runs and their verdicts. The partition's
 files equal those of release 1.1's hand-off byte for byte, except the GDS,
 whose 217 date records in its headers differ and whose other records are
 equal, and the three SPEF files, whose ``*DATE`` lines differ.
+
+8 Release 1.2, third release run
+================================
+
+Commit ``9433227`` gives the partition's frozen table a start database in
+place of release 1.1's DEF: ``make signoff`` rebuilds release 1.1 from its
+commit and writes the routed partition, read from its DEF, as a database
+(``flow/eco/part_start.tcl``); the step fails unless the database's cell
+and net counts equal the DEF's headers. On that start the frozen check ran
+in the working tree and passed 11 of 11 items, so its pending row was
+removed. Nothing else changed against ``75fac6d``: the RTL, the flow of both
+levels and the ECO's stages are those of ECO run 20.
+
+8.1 Release run from a clean checkout
+-------------------------------------
+
+A fresh clone of commit ``9433227``, in a folder beside the locked limits
+and with an empty ``build/`` folder, ran ``make signoff SIGNOFF_FLAGS=--release``
+from 11:37 to 13:41 UTC on 2026-12-22 (2 h 4 min, with the own checks), and
+then ``make handoff``. It rebuilt the partition, release 1.1 from its
+commit, the partition's start database and release 1.2's top by ECO run 20.
+The sign-off runs ended as below.
+
+::
+
+   SIGNOFF PASS dsb_part: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dsb_top: 32 passed; not applicable: rebuilt, faults
+
+The lock check ran at both levels and passed (2 of 2 items each). The
+partition's frozen check passed 11 of 11 items against release 1.1's
+partition, and the top's frozen check 7 of 7 against release 1.1's routed
+top, with 83 clock-tree changes allowed by its ``except`` list. The top's
+goals passed 8 of 8, LVS 11 of 11 (44 minutes into its run) and DRC 3 of 3
+(45 minutes). The record check compared 20 figures of the top and 18 of the
+partition with ``runs/signoff.csv``, all within 2%. The figures that
+sign-off printed equal ECO run 20's of section 7: setup +0.690 ns, hold
++0.102 ns, 48.59 mW, 545,140 um2 of cells and 2.70 m of wire at the top;
+setup +1.517 ns and hold +0.108 ns in the partition.
+
+8.2 Own checks
+--------------
+
+The project's own checks ran in the same ``make signoff``. One failed, as
+in sections 6 and 7, and stands in ``signoff/pending``; ``make signoff``
+therefore exits with an error after both verdicts.
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+``checks``                  pilot loop 29 cycles, update margin 40 cycles,
+                            reset probe passed, 99.73% gated
+``check-sram-enables``      0 faults in 11 macros and 3 workloads
+``check-top-floorplan``     fails: 60.7% of the spine's and channel's rows
+``check-scan``              4 and 16 chains shifted through; chain lengths
+                            1,469 to 1,470 and 1,766 to 1,833
+``check-scan-capture``      23,329 and 112,135 captured bits, none differ
+``check-power``             idle 7.2%, one partition 18.1%, against 87.73 mW
+                            at full load (cycles 595 to 1,406)
+``check-flat-timing``       setup +0.690 ns, hold +0.101 ns; spread 0.589 ns
+                            (slow) and 0.247 ns (fast), 28,360 of 28,360
+                            clock pins
+``measure-trees``           reset 0.454 ns at a row flag; scan enable
+                            1.165 ns at the copied clock gate ``eco_gate_575``
+``count-cells``             145,319 placed cells in all, 27,467 in the top
+``check-gain-x``            259 of 259 symbols known and equal to the model,
+                            gain memory unknown at power-up, no row written
+``check-part-unchanged``    partition equal to release 1.1's; GDS with 217
+                            date records differing and no other record
+``check-eco-chain``         65 new flip-flops on chain 3 (1,833); fails as it
+                            should with one left out
+==========================  ====================================================
+
+``make handoff`` then wrote 32 files (570.9 MB). Its manifest names commit
+``9433227`` with a clean tree and both verdicts. ``make equiv-eco`` is not
+among ``make signoff``'s steps; its results are those of ECO run 20 in the
+working tree (ECO run record, section 5), on the same RTL and ECO stages.
+The hand-off files were not compared byte for byte with release 1.1's
+hand-off in this run, since that hand-off was not rebuilt; section 7 holds
+the comparison for ``75fac6d``, whose partition flow is the same.
