@@ -84,9 +84,12 @@ An entry marked *planned* names a check that does not exist yet.
        places every start chip one chip late, and a packet starting there is
        parsed short. In ``test_mode`` the release comes two cycles earlier.
      - Major
-     - The specification gives the first accepting edge in each mode. The
-       capture chip index counts accepted chip beats from zero, and a packet
-       with a wrong word count is dropped.
+     - The specification gives the first accepting edge in each mode. In
+       functional mode it is edge 3 when ``rst_n`` rises clear of the
+       synchronizer's recovery and removal window, and otherwise edge 2, 3 or
+       4, so a source that does not time its release to ``clk`` presents no
+       beat before edge 4. The capture chip index counts accepted chip beats
+       from zero, and a packet with a wrong word count is dropped.
      - ``reset_func`` and ``reset_test_mode`` runs, with beats at every edge
        around the release.
    * - 6

@@ -105,7 +105,10 @@ After the last chip of any packet the source sends at least two more chip
 beats at the same interval, because the front end looks one chip ahead and
 the final pilot field must pass through it. Zero samples will do. A pass ends
 two chip beats after the last chip of its last packet, and chip beats may
-then pause until the next pass. Slots that are draining finish without them.
+then pause until the next pass. Chip beats may pause whenever no slot is
+between its chip beat ``S`` + 1 and the second chip beat after its last
+chip. A slot that waits for its start chip does not hold them. Slots that
+are draining finish without them.
 
 The slot's chip timing, set by its descriptor and updated from its pilots,
 must keep the interpolation offset ``ip`` within -48 to 1 samples for the
@@ -176,7 +179,7 @@ Bits      Field
 [20:0]    alpha, unsigned, phase gain
 [41:21]   beta, unsigned, frequency gain
 [62:42]   gamma, unsigned, rate gain
-[63]      zero
+[63]      ignored
 ========  ==========================================
 
 The row is gathered from its two data words and written whole in the cycle
@@ -272,9 +275,14 @@ at which a beat is accepted.
 ================  ==========================  ====================================
 Mode              First accepting edge        Beats discarded after ``rst_n`` rises
 ================  ==========================  ====================================
-functional        3                           those sampled at edges 1 and 2
+functional        2, 3 or 4                   those sampled before that edge
 ``test_mode``     1                           none
 ================  ==========================  ====================================
+
+In functional mode the first accepting edge is 3 when ``rst_n`` rises clear
+of the recovery and removal window of the synchronizer's first flip-flop.
+A rise inside that window makes it 2 or 4. A source that does not time its
+release to ``clk`` presents no beat before edge 4.
 
 A reset leaves the block in the state below.
 
@@ -359,7 +367,7 @@ order is free.
        than 32 chip beats ahead when its last word arrives
      - Dropped.
    * - Descriptor whose words lie on both sides of chip beat ``S``
-     - Accepted or dropped, which one is free.
+     - Dropped.
    * - Descriptor with ``P`` = 0
      - Dropped.
    * - Descriptor or configuration packet with a wrong word count
@@ -371,14 +379,19 @@ order is free.
    * - Chip beat between the words of a packet
      - Accepted as a chip. The packet goes on.
    * - Gain-row write while an update reads the same row
-     - The update sees the whole old row or the whole new row, which one is
-       free. The old row of a row not yet written since the reset is zero
-       gains.
+     - The update sees the whole old row or the whole new row. The update of
+       pilot field m sees the new row if the row's last word is accepted
+       before the beat of the field's last chip (chip 128m + 15), and the old
+       row if it is accepted at or after the beat of chip 128m + 49. In
+       between, which one is free. The old row of a row not yet written since
+       the reset is zero gains.
    * - Gain-row write during a burst of pilots
      - Written in the cycle after its last word. No row is lost.
    * - Write of ``K`` while slots are busy
      - The chip of each busy slot from which the new value applies is free, so
-       bit-exact symbols need ``K`` written while every slot is free.
+       bit-exact symbols need ``K`` written while every slot is free. A slot
+       whose descriptor's last word is accepted after the write's last word
+       uses the new value from chip 0.
    * - Chip beats ``CHIP_INTERVAL`` cycles apart, the closest spacing
      - Normal operation.
    * - Beats while the reset is asserted, or before the first accepting edge

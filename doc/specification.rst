@@ -159,7 +159,8 @@ bits [15:0], followed by the data words.
 Address             Words  Register
 ==================  =====  ==================================================
 0x0000              2      drift shift ``K`` in data bits [4:0] (reset 22),
-                           written only while every slot is free
+                           a write while a slot is busy: interface, section
+                           Outcomes where requests meet
 0x1000 + n          3      gain row n (n = 0 .. 63): data word 1 is row bits
                            [31:0], data word 2 is row bits [63:32]
 ==================  =====  ==================================================
@@ -336,7 +337,7 @@ The angle table is ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
 
 ``ls_gain`` row ``n`` holds three unsigned 21-bit gains for the ``n``-th
 pilot of a packet (n saturates at 63): alpha in bits [20:0], beta in
-[41:21] and gamma in [62:42]. Bit 63 is zero. An update reads a whole old row
+[41:21] and gamma in [62:42]. Bit 63 is ignored. An update reads a whole old row
 or a whole new row.
 
 A row that has not been written since the last reset reads as zero gains,
@@ -424,9 +425,13 @@ east port from a register.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, which ``test_mode`` bypasses. While the released reset is
 asserted the west port discards every beat and ``m_axis_tvalid`` is low. In
-functional mode the first beat accepted is the one sampled at the third
-rising edge of ``clk`` after ``rst_n`` rises. In ``test_mode`` it is the one
-sampled at the first rising edge. A reset clears every slot, queue and
+functional mode the first beat accepted is the one sampled at the second,
+third or fourth rising edge of ``clk`` after ``rst_n`` rises. It is the third
+when ``rst_n`` rises clear of the recovery and removal window of the
+synchronizer's first flip-flop, and the second or fourth when it rises inside
+that window. A source that does not time its release to ``clk`` presents no
+beat before the fourth edge. In ``test_mode`` the first beat accepted is the
+one sampled at the first rising edge. A reset clears every slot, queue and
 counter, restarts the capture chip index at zero, returns ``K`` to 22 and
 returns every gain row to zero gains (section 7.3). The gain memory itself
 is not cleared.
