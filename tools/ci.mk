@@ -6,7 +6,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-part ci-placed ci-eqcheck ci-early ci-checks
 
-ci: ci-model ci-function ci-part ci-placed ci-eqcheck equiv-top ci-early ci-checks
+ci: ci-model ci-slots8 ci-function ci-part ci-placed ci-eqcheck equiv-top ci-early ci-checks
 	@echo "CI PASS"
 
 # -----------------------------------------------------------------------------
@@ -15,6 +15,14 @@ ci: ci-model ci-function ci-part ci-placed ci-eqcheck equiv-top ci-early ci-chec
 
 ci-model:
 	python3 tests/gen_cases.py --check
+
+# -----------------------------------------------------------------------------
+# SLOTS = 8 build
+# -----------------------------------------------------------------------------
+
+.PHONY: ci-slots8
+
+ci-slots8: slots8-vectors sim-slots8
 
 # -----------------------------------------------------------------------------
 # Bench and mutants
