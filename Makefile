@@ -16,6 +16,7 @@ include tools/eco.mk
 include tools/handoff.mk
 -include tools/breakdown.mk
 -include tools/spares.mk
+-include tools/slots8.mk
 
 # -----------------------------------------------------------------------------
 # Partition

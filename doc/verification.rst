@@ -153,6 +153,38 @@ sim-verilator`` runs each of them alone as well. Inside ``gain_table`` the
 memory keeps the rows of ``gain_corners`` over the resets, so the rows that
 ``gain_unwritten`` and ``gain_partial`` leave unwritten hold values there.
 
+3.2 Back-to-back descriptors at ``SLOTS`` = 8
+---------------------------------------------
+
+The three runs below are for the ``SLOTS`` = 8 build, which ``make
+sim-slots8`` compiles from a copy of the package in which only ``SLOTS``
+changes. They lie in ``tests/slots8/cases``, written by
+``tests/slots8/gen_slots8.py`` from the same model at ``SLOTS`` = 8, and
+``make slots8-vectors`` compares the committed files with what it writes.
+Each run has four pauses between passes. In each pause every partition gets
+a descriptor for local slot 3 and then a second one whose last word follows
+five cycles later (interface, sections 3.2 and 3.5), with timing offsets of
+-3.75 and -35.75 samples, and the pairs of the four partitions and pauses
+fall on all four cycle phases of the lane turns. Every first descriptor is
+accepted at a lead of 42 chip beats.
+
+==========================  ==========================================================
+Case                        Second descriptor of each pair
+==========================  ==========================================================
+``back_to_back_free``       for local slot 1, free, accepted
+``back_to_back_same``       for local slot 3 again, dropped
+``back_to_back_waiting``    for local slot 1, already waiting, dropped
+==========================  ==========================================================
+
+The generator stops unless the first packet's symbols with the second
+descriptor's timing offset differ from its own in every symbol, so a slot
+that took the wrong offset fails the bench. With the slot contexts of the
+release before the mend, which took the timing offset a cycle after the
+turn, all three runs failed at ``SLOTS`` = 8: in each pause the one pair on
+the late phase gave seven wrong symbols, for example slot 3 index 0 seen as
+I = -28, Q = 137 against I = -111, Q = 113. They pass with the mended slot
+contexts, and the same cases pass at ``SLOTS`` = 6. CI runs both targets.
+
 4 Figures
 =========
 
@@ -352,34 +384,6 @@ its routing check the unrouted nets.
   written from release 1.1's rebuilt partition DEF; this comparison adds
   the abstract, timing views and GDS that the hand-off carries. A copy of the partition whose DEF had one cell moved
   (``PART_UNCHANGED_TO`` set to that copy) failed it.
-
-6.5 Release 1.3's layout checks
--------------------------------
-
-Release 1.3 adds the own checks below to ``make signoff``. Each was seen to
-fail once on a bad input, as given.
-
-- ``make check-ties`` runs the tie rule of the placement stage (at most 8
-  pins within 70 um of a tie cell, and no buffer or inverter behind one) on
-  each level's placed and routed database, and then on a copy of the placed
-  one with a buffer put behind one tie cell and a second tie cell's pins
-  moved to it, where it must fail. The placement stage itself stopped on the
-  rule once, on a pin 71.4 um from its tie cell.
-- ``make check-spares-fail`` requires each spare rule of the floorplan
-  checks to pass on the placed level, and then to fail on a copy damaged
-  for that rule alone, eight rules at each level.
-- ``make measure-tree-slews`` gives each reset and scan-enable tree's worst
-  slew at the slow corner on the routed layout, and fails above twice
-  release 1.1's on the same tree. With the top's scan-enable bound set to
-  0.2 ns it failed on 0.238 ns.
-- ``make count-cells`` fails above 139,500 placed cells, spares, fill and
-  antenna diodes apart. On release 1.2's layouts it failed on 145,319.
-- ``make check-power`` also fails when full load draws more than 83.0 mW of
-  standard-cell power. On release 1.2's report it failed on 87.736 mW.
-- ``make release-1.2`` compares the rebuilt release 1.2's final DEF files
-  with digests recorded from its first rebuild in this release's work, and
-  passed on a second rebuild from an empty folder. The digests of 1.2's
-  own release run were not kept, so they could not be compared.
 
 6.5 Release 1.3's layout checks
 -------------------------------

@@ -85,14 +85,29 @@ module slot_ctx
   // ===========================================================================
 
   // An accepted descriptor is written in the slot's next lane turn, through
-  // the lane's write-back path. Descriptors arrive at least five cycles
-  // apart, so the descriptor register holds still until then.
-  logic accept;
-  logic load_pending;
-  logic load_issued;
+  // the lane's write-back path, and its timing offset one cycle later. The
+  // turn comes up to LANE_SLOTS cycles after desc_valid, and the descriptor
+  // register may take the next descriptor five cycles after it, so the
+  // timing offset is held from the accepting cycle.
+  logic        accept;
+  logic        load_pending;
+  logic        load_issued;
+  logic        accept_clk;
+  logic [27:0] accepted_timing;
 
   assign accept = desc_valid && {1'b0, desc_slot} < 4'(SLOTS) && state[desc_slot] == FREE
                   && desc_periods != 8'd0;
+
+  clock_gate u_accept_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    accepted_timing <= desc_timing;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,7 +345,7 @@ module slot_ctx
   logic [1:0][27:0] write_timing;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_timing
-    assign write_timing[lane] = timing_load[lane] ? desc_timing
+    assign write_timing[lane] = timing_load[lane] ? accepted_timing
                                                   : timing[lane_slot[lane]] - drift[lane];
   end
 
