@@ -6,7 +6,7 @@
 
 include tools/flow.mk
 -include tools/top.mk
-include tools/eco.mk
+include tools/releases.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/ci.mk

@@ -2,7 +2,7 @@
 # breakdown.mk : cells and power of each level by class and unit
 # =============================================================================
 
-# Included by the main Makefile after measure.mk and eco.mk, whose bench,
+# Included by the main Makefile after measure.mk and releases.mk, whose bench,
 # cell models, snapshots and release folders it uses. The stage databases
 # are read where they lie and never named as prerequisites, so that the
 # flow's own rules do not run again from here.

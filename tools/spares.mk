@@ -2,7 +2,7 @@
 # spares.mk : spare cell rules of the floorplan checks, seen to fail
 # =============================================================================
 
-# Included by the main Makefile after flow.mk and eco.mk. Each case damages
+# Included by the main Makefile after flow.mk and releases.mk. Each case damages
 # a copy of a placed database with spares in one way, and passes only when
 # the named rule passes on the database and fails on the copy.
 
