@@ -66,7 +66,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-part signoff-top checks check-sram-enables check-part check-top-floorplan check-scan \
                  check-scan-capture check-power check-flat-timing measure-trees count-cells \
-                 check-gain-x check-ties check-spares-fail measure-tree-slews
+                 check-gain-x check-ties check-spares-fail measure-tree-slews measure-view-arcs
 
 .PHONY: signoff signoff-part signoff-top $(filter-out signoff-part signoff-top,$(SIGNOFF_STEPS))
 

@@ -60,10 +60,10 @@ repair_design
 repair_timing -setup
 
 # Slack above the margin is given back as smaller cells and fewer buffers.
-# Sign-off's floor is +0.30 ns at the slow corner; this stage reads about
-# 0.15 ns worse than the routed partition, and the margin keeps 0.1 ns more
-# for the interface paths of the flat timing check.
-repair_timing -recover_power 100 -setup_margin 0.55
+# Sign-off's floor is +0.30 ns at the slow corner, and this stage reads about
+# 0.15 ns worse than the routed partition. Sign-off read the partition at
+# +0.737 ns and 10.824 mW at full load with this margin.
+repair_timing -recover_power 100 -setup_margin 0.45
 repair_timing -hold -hold_margin 0.1
 
 detailed_placement

@@ -15,11 +15,12 @@ set ::clock_tree_built 1
 read_sdc constraints/dsb_part.func.sdc
 unset_case_analysis [get_ports scan_en]
 
-# The extraction rules that sign-off reads, at nominal capacitance
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The corner's extraction, as sign-off makes it (extract.tcl)
+read_spef $::env(PART_DIR)/extraction/$corner.spef
 
 set views $::env(PART_DIR)/views
 file mkdir $views
+
 write_timing_model -library_name dsb_part_$corner $views/dsb_part_$corner.lib
 
 if {$corner eq "slow"} {

@@ -26,18 +26,25 @@ detailed_route {*}$route_args -verbose 1
 # The estimates of global route read up to 0.8 ns worse than the
 # extraction, so slack above the margin is given back here, on extracted
 # wires, and hold ends that miss are mended, the memories' with the extra
-# uncertainty of the earlier stages. Sign-off read this top's setup 0.38 ns
-# worse than this stage, so the margin keeps sign-off's floor of +0.30 ns.
-# Sign-off read the hold of the least-squares update's registers and of the
-# west port registers up to 0.12 ns thinner than this stage, so their clocks
-# take 0.05 ns more hold uncertainty; the same for every register took
-# 3,075 hold buffers against 1,250.
+# uncertainty of the earlier stages. Sign-off read this top's setup 0.34 ns
+# worse than this stage (+0.460 against +0.795 ns), so the margin keeps
+# sign-off's floor of +0.30 ns.
+# Sign-off read the hold of registers behind two or more clock gates up to
+# 0.135 ns thinner than this stage, mostly scan hops from one gated branch
+# to another, and which hops came out thin moved from run to run. The
+# platform's wire values hold each cut layer at a tenth of the technology
+# LEF's resistance, which sign-off takes whole: with the LEF's values this
+# stage read one such hop at +0.034 ns, sign-off at +0.054 and the
+# platform's values at +0.092. Repair on the LEF's values found 1,455 hold
+# misses across mixed corners and broke the cell bound, so every register
+# of the top takes 0.10 ns more hold uncertainty instead, and the memories
+# 0.10 ns as before.
 set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *] \
   -filter "name == A_CLK"]
+set register_cells [get_cells -filter "is_sequential && ref_name =~ sg13g2_*" *]
+set register_clocks [get_pins -of_objects $register_cells -filter "is_register_clock"]
 set_clock_uncertainty -hold 0.15 $memory_clocks
-set update_clocks [get_pins -of_objects [get_cells -filter "is_sequential && (full_name =~ u_ls_update.* || full_name =~ u_in_parse.port_*)" *] \
-  -filter "is_register_clock"]
-set_clock_uncertainty -hold 0.10 $update_clocks
+set_clock_uncertainty -hold 0.15 $register_clocks
 repair_routed_timing \
   -recover \
   -setup_margin 0.75 \
@@ -46,7 +53,7 @@ repair_routed_timing \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules] \
   -route_args   $route_args
 unset_clock_uncertainty -hold $memory_clocks
-unset_clock_uncertainty -hold $update_clocks
+unset_clock_uncertainty -hold $register_clocks
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -20,12 +20,13 @@ rename set_driving_cell_skipped set_driving_cell
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# The extraction rules that sign-off reads, at nominal capacitance
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
+# The corner's extraction, as sign-off makes it (extract.tcl)
 set corner $::env(CORNER)
+read_spef $::env(TOP_DIR)/extraction/$corner.spef
+
 set views  $::env(TOP_DIR)/views
 file mkdir $views
+
 write_timing_model -library_name dsb_top_$corner $views/dsb_top_$corner.lib
 
 if {$corner eq "slow"} {
