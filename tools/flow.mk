@@ -11,6 +11,7 @@ LAYPNR  ?= laypnr
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 KLAYOUT ?= klayout
+OPENROAD ?= openroad
 
 # Eight threads on cores of their own, so that a top-level run beside it
 # keeps its pace.
@@ -160,13 +161,24 @@ $(PART_DIR)/final.gds: $(PART_DIR)/stamps/gds.sha $(PART_DIR)/final.def
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd output=$@ \
 	  > $(PART_DIR)/logs/gds.log 2>&1 || { tail -30 $(PART_DIR)/logs/gds.log; exit 1; }
 
+# Each corner's extraction, by the extractor that sign-off runs (OpenROAD),
+# from the DEF that sign-off reads
+$(eval $(call content_stamp,$(PART_DIR)/stamps/extraction.sha,\
+  $(PART_DIR)/stamps/route.sha flow/views/extract.tcl,$(PART_LEF_FILES)))
+
+$(PART_DIR)/extraction/slow.spef: $(PART_DIR)/stamps/extraction.sha $(PART_DIR)/final.def
+	mkdir -p $(@D)
+	EXTRACT_DIR=$(@D) EXTRACT_DEF=$(PART_DIR)/final.def EXTRACT_LEFS="$(PART_LEF_FILES)" \
+	  taskset -c $(PART_CORES) $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views/extract.tcl \
+	  > $(PART_DIR)/logs/extraction.log 2>&1 || { tail -30 $(PART_DIR)/logs/extraction.log; exit 1; }
+
 # The abstract and one timing view a corner, each in a session of its own
 PART_VIEW_FILES := $(foreach corner,slow typ fast,$(PART_DIR)/views/dsb_part_$(corner).lib)
 
 $(eval $(call content_stamp,$(PART_DIR)/stamps/views.sha,\
-  $(PART_DIR)/stamps/route.sha flow/part/views.tcl,))
+  $(PART_DIR)/stamps/extraction.sha flow/part/views.tcl,))
 
-$(PART_DIR)/views/dsb_part_%.lib: $(PART_DIR)/stamps/views.sha $(PART_DIR)/final.def
+$(PART_DIR)/views/dsb_part_%.lib: $(PART_DIR)/stamps/views.sha $(PART_DIR)/final.def $(PART_DIR)/extraction/slow.spef
 	CORNER=$* taskset -c $(PART_CORES) $(LAYPNR) -threads $(THREADS) -exit -log $(PART_DIR)/logs/views_$*.log \
 	  flow/part/views.tcl > /dev/null || { tail -30 $(PART_DIR)/logs/views_$*.log; exit 1; }
 

@@ -241,6 +241,37 @@ check-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS)
 	  > $(FLAT_DIR)/result.txt; status=$$?; cat $(FLAT_DIR)/result.txt; exit $$status
 
 # -----------------------------------------------------------------------------
+# Hand-off views against flat timing
+# -----------------------------------------------------------------------------
+
+# Each corner's clock insertion delay, west setup arc and east output arc of
+# the top's timing view, beside the same figures from flat timing on
+# sign-off's extraction of that corner, without port drivers or uncertainty
+# as the views are written. A figure that can't be read fails the step.
+VIEW_ARCS_DIR := $(MEASURE_DIR)/view_arcs
+VIEW_ARC_CORNERS := slow typ fast
+
+$(VIEW_ARCS_DIR)/top/final.v: $(FLAT_TOP_NETLIST) $(wildcard $(TOP_SPEF_DIR)/*.spef)
+	mkdir -p $(@D)
+	cp $(TOP_SPEF_DIR)/slow_1p08V_125C.spef $(TOP_SPEF_DIR)/typ_1p20V_25C.spef $(TOP_SPEF_DIR)/fast_1p32V_m40C.spef $(@D)/
+	cp $(FLAT_TOP_NETLIST) $@
+
+$(VIEW_ARCS_DIR)/flat.%.log: $(VIEW_ARCS_DIR)/top/final.v $(PART_FINAL_V) scripts/measure_view_arcs.tcl measure-force
+	CORNER=$* NETLISTS="$(abspath $(VIEW_ARCS_DIR)/top/final.v $(PART_FINAL_V))" \
+	  SPEF_DIR=$(abspath $(VIEW_ARCS_DIR)/top) PART_SPEF_DIR=$(abspath $(PART_SPEF_DIR)) \
+	  SDC=$(abspath constraints/dsb_top.func.sdc) \
+	  $(MEASURE_RUN) sta -no_init -exit -threads $(MEASURE_THREADS) scripts/measure_view_arcs.tcl > $@ 2>&1; \
+	  test $$(grep -c '^arc $* ' $@) -eq 4 || { tail -20 $@; echo "view arcs: flat timing at $* did not finish"; exit 1; }
+
+.PHONY: measure-view-arcs
+
+measure-view-arcs: $(SIGNED_TOP_VIEWS) $(foreach corner,$(VIEW_ARC_CORNERS),$(VIEW_ARCS_DIR)/flat.$(corner).log)
+	@for corner in $(VIEW_ARC_CORNERS); do \
+	  $(PYTHON) scripts/view_arcs.py --label $$corner $(SIGNED_TOP_DIR)/views/dsb_top_$$corner.lib || exit 1; \
+	  grep -h '^arc ' $(VIEW_ARCS_DIR)/flat.$$corner.log; \
+	done > $(VIEW_ARCS_DIR)/result.txt; status=$$?; cat $(VIEW_ARCS_DIR)/result.txt; exit $$status
+
+# -----------------------------------------------------------------------------
 # Reset and scan-enable trees
 # -----------------------------------------------------------------------------
 

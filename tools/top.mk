@@ -99,11 +99,25 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/final.sha $(TOP_DIR)/7_route.def
 $(TOP_DIR)/final.v $(TOP_DIR)/final.def: $(TOP_DIR)/final.gds
 	test -f $@
 
+# Each corner's extraction, by the extractor that sign-off runs (OpenROAD),
+# from the DEF that sign-off reads
+TOP_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(PART_LEF)
+
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/extraction.sha,\
+  $(TOP_DIR)/stamps/final.sha flow/views/extract.tcl $(PART_LEF),$(TOP_LEF_FILES)))
+
+$(TOP_DIR)/extraction/slow.spef: $(TOP_DIR)/stamps/extraction.sha $(TOP_DIR)/final.def
+	mkdir -p $(@D)
+	EXTRACT_DIR=$(@D) EXTRACT_DEF=$(TOP_DIR)/final.def EXTRACT_LEFS="$(TOP_LEF_FILES)" \
+	  taskset -c $(TOP_CORES) $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views/extract.tcl \
+	  > $(TOP_DIR)/logs/extraction.log 2>&1 || { tail -30 $(TOP_DIR)/logs/extraction.log; exit 1; }
+
 # The abstract and one timing view a corner, each in a session of its own
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/views.sha,\
-  $(TOP_DIR)/stamps/route.sha flow/top/views.tcl,))
+  $(TOP_DIR)/stamps/extraction.sha flow/top/views.tcl,))
 
-$(TOP_DIR)/views/dsb_top_%.lib: $(TOP_DIR)/stamps/views.sha $(TOP_DIR)/7_route.def
+$(TOP_DIR)/views/dsb_top_%.lib: $(TOP_DIR)/stamps/views.sha $(TOP_DIR)/7_route.def $(TOP_DIR)/extraction/slow.spef
 	CORNER=$* THREADS=$(TOP_THREADS) taskset -c $(TOP_CORES) $(LAYPNR) -threads $(TOP_THREADS) -exit \
 	  -log $(TOP_DIR)/logs/views_$*.log flow/top/views.tcl > /dev/null \
 	  || { tail -30 $(TOP_DIR)/logs/views_$*.log; exit 1; }
