@@ -29,7 +29,8 @@ for instance in top.each_inst():
         top.shapes(memories).insert(instance.bbox())
 
 # Spare groups, a square of 30 um around each group's centre, from the
-# levels' DEF files: the top's as placed, the partition's in each instance
+# levels' DEF files: the top's as placed, the partition's in each instance,
+# or in the partition itself when it is drawn alone
 def spare_centres(path):
     units = 1000.0
     groups = {}
@@ -57,13 +58,17 @@ def mark(x, y, trans):
     box = pya.DBox(x - half, y - half, x + half, y + half).to_itype(layout.dbu)
     top.shapes(spares).insert(box.transformed(trans))
 
-for x, y in spare_centres(top_def):
-    mark(x, y, pya.Trans())
-part_groups = spare_centres(part_def)
-for instance in top.each_inst():
-    if instance.cell.name == "dsb_part":
-        for x, y in part_groups:
-            mark(x, y, instance.trans)
+if top.name == "dsb_part":
+    for x, y in spare_centres(part_def):
+        mark(x, y, pya.Trans())
+else:
+    for x, y in spare_centres(top_def):
+        mark(x, y, pya.Trans())
+    part_groups = spare_centres(part_def)
+    for instance in top.each_inst():
+        if instance.cell.name == "dsb_part":
+            for x, y in part_groups:
+                mark(x, y, instance.trans)
 
 # -----------------------------------------------------------------------------
 # Layers
