@@ -191,7 +191,7 @@ picture-part: doc/partition.png
 
 doc/partition.png: flow/top/picture.py $(PART_DIR)/final.gds
 	taskset -c $(PART_CORES) $(KLAYOUT) -zz -r flow/top/picture.py \
-	  -rd gds=$(PART_DIR)/final.gds -rd image=$@ -rd picture_width=560 \
+	  -rd gds=$(PART_DIR)/final.gds -rd image=$@ -rd picture_width=560 -rd part_def=$(PART_DIR)/final.def \
 	  > $(PART_DIR)/logs/picture.log 2>&1 || { tail -20 $(PART_DIR)/logs/picture.log; exit 1; }
 
 # -----------------------------------------------------------------------------
