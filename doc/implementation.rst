@@ -450,7 +450,7 @@ gate-level runs failed from random starts with it; it stands in
 - Clock tree. The leaves aim at a slew of 220 ps at the slow corner in the
   partition and 160 ps in the top, where 220 ps broke the 150 ps limit at
   the typical corner (158.8 ps).
-- Sizing. The partition's tree stage gives back slack above 0.55 ns. The
+- Sizing. The partition's tree stage gives back slack above 0.45 ns. The
   top's setup repair ahead of the route changes only the cells of failing
   paths, and the top gives back slack above 0.75 ns after the route, on
   extracted wires, since its global route estimates read up to 0.8 ns worse
@@ -460,9 +460,12 @@ gate-level runs failed from random starts with it; it stands in
   uncertainty at the snapshot memories' clocks. The top mends misses under
   0.05 ns in the tree and global route stages and pads to its 0.15 ns margin
   after the route, with 0.1 ns more uncertainty at its memories' clocks and
-  0.05 ns more at the least-squares update's and the west port registers'
-  clocks, which sign-off read thinner than the flow. The partition's
-  snapshot controller takes 0.02 ns more for the same reason.
+  at every register's clock. Sign-off read the scan hops between clock-gate
+  branches up to 0.135 ns thinner than the flow, whose routed extraction
+  holds each cut layer at a tenth of the technology LEF's resistance, and
+  the thin hops moved from run to run (run record of release 1.3, section
+  2). The partition's snapshot controller takes 0.02 ns more for the same
+  reason.
 - Top clock spread. A tree or repair buffer whose loads all belong to one
   placement region joins that region's group before each legalization.
 - Test-port trees. Both levels build their reset and scan-enable trees with

@@ -14,9 +14,9 @@ IHP SG13G2, with its four ``dsb_part`` partitions and eleven SRAM macros
 inside. It has one clock, one asynchronous reset, the test ports and one
 supply pair (``VDD`` and ``VSS``). The ports, registers and transfer rules
 are given in the interface document, and the floorplan and budgets in the
-implementation plan. The figures below come from the signed-off layouts,
-partition layout run 7 and top layout run 29 of release 1.1, unless a
-figure names another run.
+implementation plan. The figures below come from release 1.1's signed-off
+layouts, partition layout run 7 and top layout run 29, unless a figure
+names another run. The pictures and section 5 are release 1.3's.
 
 .. image:: layout.png
    :width: 480
@@ -26,11 +26,11 @@ figure names another run.
    :width: 330
    :alt: Routed layout of dsb_part
 
-The first picture shows the routed top level of release 1.2 (release 1.1's
-top with ECO run 20) with its four partitions, the spine and the three
-64x64 memories. The second shows one routed partition,
-1,658.40 x 831.60 um, with its two 512x32 snapshot memories at the south
-edge and its pins on the north edge (partition layout run 7).
+The first picture shows the routed top level of release 1.3 (trial t29 of
+its run record) with its four partitions, the spine and the three 64x64
+memories, the spare-cell groups marked in magenta. The second shows one
+routed partition, 1,658.40 x 831.60 um, with its two 512x32 snapshot
+memories at the south edge and its pins on the north edge (trial p11).
 
 2 Hand-off views
 ================
@@ -55,9 +55,10 @@ SDC                 one file for each mode, resolved after the clock tree
 
 The SDC views hold the port delays as numbers, counted from the mean clock
 arrival of the built tree, and the test ports' levels by case analysis.
-The Liberty views are written one corner a session, from the routed
-layout's extraction. The database is the router's own and OpenROAD cannot
-read it, so other tools read the DEF.
+The Liberty views are written one corner a session, each from its own
+corner's extraction of the routed layout, made with the extractor, rules,
+cut resistances and corner scaling that sign-off uses. The database is the
+router's own and OpenROAD cannot read it, so other tools read the DEF.
 
 ``make handoff`` in a clean checkout of commit ``96ffcc7`` (release 1.1)
 wrote 32 files, 16 a level, 556.9 MB in all, after the release runs of
@@ -139,21 +140,38 @@ The clock enters at ``clk`` on the south edge. The top's tree drives the
 partitions' clock pins, the three 64x64 memories and the top's registers,
 and each partition's own tree drives its registers and snapshot memories.
 The insertion delay from ``clk`` to the registers, which the chip's tree
-must allow for, is given in the block's Liberty views as below (clock tree
-path at the smallest input slew).
+must allow for, is given below from the block's Liberty views (clock tree
+path at the smallest input slew) and from flat timing on sign-off's
+extraction of the same corner, over the clock pins of every register and
+memory of both levels, from the earliest early arrival to the latest late
+one. Each view is written from its own corner's extraction, made as
+sign-off makes it.
 
 =========  ===============================  ==============================
-Corner     Insertion delay, top's view      Spread over all registers
+Corner     Insertion delay, top's view      Insertion delay, flat timing
 =========  ===============================  ==============================
-slow       2.308 to 2.790 ns                0.458 ns
-typ        1.477 to 1.777 ns                not measured
-fast       0.998 to 1.180 ns                0.198 ns
+slow       2.491 to 3.302 ns                2.428 to 3.466 ns
+typ        1.528 to 2.022 ns                1.515 to 2.122 ns
+fast       0.976 to 1.297 ns                0.963 to 1.361 ns
 =========  ===============================  ==============================
 
-The spread is that of flat timing over the clock pins of every register
-and memory of both levels, with both levels' extractions. The chip's clock
-uncertainty (jitter and the chip's own skew at ``clk``) must stay within
-the 0.26 ns of setup and 0.05 ns of hold that the block was closed with.
+The views' latest insertion lies up to 0.164 ns under flat timing, and
+their clock-to-output delay of the east port up to 0.229 ns under it (4.083
+ns flat against 3.854 ns at the slow corner for ``m_axis_tdata[0]``). The
+view writer times the paths behind the block's clock gates short: the
+same session's own timing of that port is within 0.05 ns of flat timing,
+and the east port's registers sit behind two gates. This is a miss of the hand-off views. The chip's
+tree must allow for the flat insertion delays above, and the chip's timing
+of the east outputs must add 0.23 ns at the slow corner, 0.14 ns at the
+typical and 0.09 ns at the fast one to the views' arcs. The west setup arcs
+equal flat timing at every corner (-1.302, -0.807 and -0.525 ns for
+``s_axis_tdata[0]``). The figures come from ``make measure-view-arcs`` on
+release 1.3's layouts (run record of release 1.3, section 1).
+
+The spread of the late arrivals over all registers and memories of both
+levels is bounded at 0.7 ns by ``make check-flat-timing``. The chip's clock uncertainty
+(jitter and the chip's own skew at ``clk``) must stay within the 0.26 ns of
+setup and 0.05 ns of hold that the block was closed with.
 
 6 Port budgets, reset and test mode
 ===================================
@@ -325,10 +343,11 @@ A load of chain 3 now takes 1,833 shift cycles, 73.3 us at 40 ns.
 Release 1.1 is built from its commit with ``make release-1.1``, which needs
 the repository's history. Its layouts land in ``build/release-1.1/tree``,
 and they are byte for byte those of release 1.1's own run, the partition's
-GDS apart from its header dates. Release 1.2's top is built with
-``make eco-top`` on that routed database, and ``make signoff`` builds both
-and signs off the ECO'd top. ``make final-top`` lays the same RTL out from
-scratch, as a control run that is not handed off.
+GDS apart from its header dates. Release 1.2's top was built with
+``make eco-top`` on that routed database, at release 1.2's commit
+``9433227``, whose ``make signoff`` built both and signed off the ECO'd top.
+``make release-1.2`` builds that commit with its own make files. The ECO's
+stages are not part of the current build.
 
 Release 1.2's release run, of commit ``9433227`` from a clean checkout
 beside the locked limits, ended in SIGNOFF PASS at both levels, with the

@@ -368,7 +368,9 @@ memory's unknown contents, so every symbol of the case is unknown. Release
 
 Two own checks judge the ECO of release 1.2 where the sign-off command
 does not; its frozen check judges the moved and removed start cells, and
-its routing check the unrouted nets.
+its routing check the unrouted nets. They run at release 1.2's commit
+``9433227`` (``tools/eco.mk``), which the current Makefile does not
+include.
 
 - ``make check-eco-chain`` reads the chain description traced from the
   ECO'd netlist (``scripts/scan_chains.py``) and the patch's report, and
@@ -408,6 +410,12 @@ fail once on a bad input, as given.
   antenna diodes apart. On release 1.2's layouts it failed on 145,319.
 - ``make check-power`` also fails when full load draws more than 83.0 mW of
   standard-cell power. On release 1.2's report it failed on 87.736 mW.
+- ``make measure-view-arcs`` prints the top view's clock insertion delay
+  and west and east port arcs at each corner beside flat timing on
+  sign-off's extraction of both levels. It bounds nothing, and fails when a
+  figure can't be read: it failed on a partition extraction that a
+  sign-off run of the power check alone had not written, and the view
+  reader failed on a file without the clock pin.
 - ``make release-1.2`` compares the rebuilt release 1.2's final DEF files
   with digests recorded from its first rebuild in this release's work, and
   passed on a second rebuild from an empty folder. The digests of 1.2's
@@ -425,10 +433,11 @@ Proofs by the equivalence checker tie the netlists to the RTL.
 - ``make equiv-release``: the top's RTL against release 1.0's (commit
   ``5114f8f``), after release 1.1 packed the top's single-bit arrays and the
   CORDIC's stage buses (specification, section 13).
-- ``make equiv-eco``: release 1.2's ECO'd top. Its routed netlist is proved
-  equal to the new RTL's synthesized netlist with ``scan_en`` low, the scan
-  outputs as wires and registers free to be copied (mode settled, since the
-  ECO copies a clock gate), and that netlist equal to the RTL
+- ``make equiv-eco``, at release 1.2's commit: release 1.2's ECO'd top.
+  Its routed netlist is proved equal to the new RTL's synthesized netlist
+  with ``scan_en`` low, the scan outputs as wires and registers free to be
+  copied (mode settled, since the ECO copies a clock gate), and that netlist
+  equal to the RTL
   (``equiv-top``). A check by random simulation of every register's next
   state against release 1.1's routed netlist then finds exactly the patch's
   registers changed or new: the 63 gain pin registers differ, and the 64

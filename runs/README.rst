@@ -80,4 +80,20 @@ top    eco 17     memory input nets held in the routes        sign-off slew    +
 top    eco 18     closing rounds after the last route         sign-off flat    +0.577   0      +0.102   --        0    --       dsb_top_eco
 top    eco 19     new clock branches from drive 4 or more     sign-off flat    +0.688   0      +0.102   --        1    --       dsb_top_eco
 top    eco 20     closing rounds route violations, antennas   sign-off flat    +0.690   0      +0.102   --        0    --       dsb_top_eco
+part   p9         first slot-context mend, sign-off views     sign-off slack   +0.807   0      +0.091   --        --   --       release-1.3
+part   p10        p9, recovery above 0.45 ns                  sign-off slack   +0.774   0      +0.100   --        --   --       release-1.3
+part   p11        timing offset held from acceptance          sign-off slack   +0.737   0      +0.092   --        --   --       release-1.3
+top    t17        top on p9                                   sign-off slack   +0.530   0      +0.073   --        --   --       release-1.3
+top    t18        268 fF design limit in the routed repair    detailed route   -0.023   --     --       --        --   --       release-1.3
+top    t19        capacitance margin step after the repair    detailed route   -0.015   --     +0.071   --        --   --       release-1.3
+top    t20        views from sign-off's extractor             sign-off slack   +0.547   0      +0.054   --        --   --       release-1.3
+top    t21        routed repair on the LEF's cut resistances  sign-off slack   +0.244   0      +0.170   --        --   --       release-1.3
+top    t22        hold uncertainty on three units             sign-off slack   +0.537   0      +0.086   --        --   --       release-1.3
+top    t23        ... on seven units                          sign-off slack   +0.531   0      +0.100   --        --   --       release-1.3
+top    t24        ... on seven units, 0.08 ns                 sign-off slack   +0.541   0      +0.079   --        --   --       release-1.3
+top    t25        ... on six units                            sign-off slack   +0.536   0      +0.092   --        --   --       release-1.3
+top    t26        t25, recovery above 0.65 ns                 detailed route   +0.683   0      +0.095   --        --   --       release-1.3
+top    t27        t25, recovery above 0.55 ns                 detailed route   +0.625   0      +0.092   --        --   --       release-1.3
+top    t28        t25 on p11                                  sign-off slack   +0.479   0      +0.072   --        --   --       release-1.3
+top    t29        t28, every register's hold uncertainty      sign-off slack   +0.460   0      +0.107   --        --   --       release-1.3
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. release-1.3.rst : release 1.3's mend, views and closing runs
+.. ===========================================================================
+
+===================================================
+Run record of release 1.3's mend, views and closing
+===================================================
+
+Release 1.3 takes two changes into both levels. The slot contexts hold an
+accepted descriptor's timing offset from the accepting cycle (verification
+plan, section 3.2), and each hand-off timing view is written from its own
+corner's extraction, made as sign-off makes it. Both levels were laid out
+again in full. The trials below ran on 2026-12-23 in the working tree, each
+from the stage that changed, and were judged on sign-off's slack, clock,
+electrical, power and gate-level checks run alone. The goals are release
+1.3's: setup at least +0.30 ns, hold at least +0.09 ns and power no more
+than release 1.2's, with at most 139,500 placed cells.
+
+1 Timing views
+==============
+
+1.1 Cause
+---------
+
+The views were written from one nominal extraction of the layout tool,
+used for the slow, typical and fast views alike. The platform's wire values
+hold each cut layer at a tenth of the technology LEF's resistance (Via1 at
+2 ohm where the LEF gives 20), and sign-off extracts with the LEF's values
+and scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+one.
+
+1.2 Fix
+-------
+
+``flow/views/extract.tcl`` extracts each level's routed DEF with the
+extractor, rules and cut resistances that sign-off uses and writes a SPEF
+for each corner with sign-off's scaling. Each view is written in a session
+of its own from its corner's SPEF. A first version took the layout tool's
+own extraction with the LEF's cut resistances and the scaling; on the same
+layout it read the top's slow clock insertion 0.10 to 0.12 ns later and its
+west setup arc 0.15 ns apart from sign-off's extraction, so the extractor
+was changed. The new extraction of the partition of ``0f4472d`` equals
+sign-off's SPEF byte for byte after the header lines.
+
+1.3 Before and after
+--------------------
+
+The table gives the top's views of one layout, that of commit ``0f4472d``,
+written by that commit's flow (before) and by this one's (after), beside
+flat timing on sign-off's extraction of the same corner
+(``scripts/measure_view_arcs.tcl``). Each figure is taken as a view gives
+it: from ``clk`` with no source latency, port delay, driver, load or
+uncertainty. The insertion delay is the view's minimum and maximum clock
+tree path and, flat, the earliest and latest clock arrival at any register
+or memory of both levels. The west arc is the setup constraint of
+``s_axis_tdata[0]`` and the east arc the clock-to-output delay of
+``m_axis_tdata[0]``, the larger of rise and fall.
+
+======  ==================  ==============  ==============  ==============
+Corner  Figure (ns)         View before     View after      Flat
+======  ==================  ==============  ==============  ==============
+slow    insertion           2.693 - 3.330   2.806 - 3.483   2.774 - 3.657
+slow    west setup          -1.762          -1.844          -1.843
+slow    east output         3.799           3.929           4.168
+typ     insertion           1.718 - 2.104   1.727 - 2.108   1.724 - 2.214
+typ     west setup          -1.142          -1.134          -1.134
+typ     east output         2.394           2.406           2.554
+fast    insertion           1.154 - 1.381   1.133 - 1.366   1.118 - 1.435
+fast    west setup          -0.769          -0.737          -0.737
+fast    east output         1.580           1.553           1.649
+======  ==================  ==============  ==============  ==============
+
+The west arc now equals flat timing at every corner. The east arc and the
+latest insertion stay under flat timing by up to 0.24 and 0.17 ns at the
+slow corner. Flat timing in the view's own session, on the same
+extraction, gives the east port's arrival 4.239 ns, where the written view
+gives 4.042 ns, so the difference lies in the view writer. The east port's
+register sits behind two clock gates (``u_cg_merge`` and ``u_cg_east``),
+and OpenROAD's writer gave the same figures from the same session. The
+hand-off notes, section 5, therefore give the flat figures beside the
+views' and name the miss.
+
+1.4 Release 1.3's layouts
+-------------------------
+
+On release 1.3's own layouts the figures are as below, the views from the
+flow of this release and flat timing on sign-off's extraction (``make
+measure-view-arcs``).
+
+======  ==================  ==============  ==============
+Corner  Figure (ns)         View            Flat
+======  ==================  ==============  ==============
+slow    insertion           2.491 - 3.302   2.428 - 3.466
+slow    west setup          -1.302          -1.302
+slow    east output         3.854           4.083
+typ     insertion           1.528 - 2.022   1.515 - 2.122
+typ     west setup          -0.808          -0.807
+typ     east output         2.364           2.505
+fast    insertion           0.976 - 1.297   0.963 - 1.361
+fast    west setup          -0.525          -0.525
+fast    east output         1.518           1.610
+======  ==================  ==============  ==============
+
+The hand-off notes, section 5, give the flat insertion delays and the east
+arc's difference at each corner, and name the miss.
+
+2 The slot-context mend in the layouts
+======================================
+
+The trials are listed below. Setup and hold are sign-off's at the slow
+and fast corners, power is sign-off's at full load in the partition's
+bench, and cells are the block's placed cells without spares, fill,
+diodes and memories.
+
+=====  ================================================  =======  =======  ========  ========
+Trial  Change                                            Setup    Hold     Power mW  Cells
+=====  ================================================  =======  =======  ========  ========
+p9     timing register loaded in the turn (first         +0.807   +0.091   10.954    --
+       mend), views from the layout tool's extraction
+p10    p9 with recovery above 0.45 ns, not 0.55          +0.774   +0.100   10.945    --
+p11    timing offset held from the accepting cycle       +0.737   +0.092   10.824    --
+t17    top on p9                                         +0.530   +0.073   --        --
+t18    design-wide 268 fF limit in the routed repair     --       --       --        --
+t19    repair_design at a 12% capacitance margin after   --       --       --        --
+       the routed repair
+t20    views from sign-off's extractor                   +0.547   +0.054   --        --
+t21    routed repair on the LEF's cut resistances,       +0.244   +0.170   --        140,884
+       0.09 ns more hold uncertainty everywhere
+t22    0.10 ns more hold uncertainty on three units      +0.537   +0.086   --        139,262
+t23    ... on seven units                                +0.531   +0.100   --        139,640
+t24    ... on seven units, 0.08 ns                       +0.541   +0.079   --        139,608
+t25    ... on six units (no CORDIC)                      +0.536   +0.092   --        139,563
+t26    t25 with recovery above 0.65 ns                   --       --       --        139,681
+t27    t25 with recovery above 0.55 ns                   --       --       --        139,822
+t28    t25 on p11                                        +0.479   +0.072   --        139,092
+t29    t28 with the uncertainty on every register        +0.460   +0.107   --        139,182
+=====  ================================================  =======  =======  ========  ========
+
+Trials t17 to t27 ran on the first mend's partition (p9 for t17, p10 for
+the rest). The first mend added a 28-bit multiplexer to each slot, 182
+synthesized and 271 placed cells a partition, and the block's cells rose
+over the bound. Holding the offset from the accepting cycle (p11) takes 21
+cells a partition and lowered its power by 0.12 mW.
+
+Trial t17 failed the electrical check on two repair buffers' nets at 304.5
+and 304.1 fF against 300 fF at the slow corner. The routed repair judges
+limits at nominal capacitance. A design-wide limit of 268 fF during that
+repair (t18) buffered 78 nets and left the flow's own setup at -0.023 ns,
+and ``repair_design`` at a 12% or 20% margin after the repair added no
+buffer (t19, t20). From t20 on, with the partition of p10, no net was over
+its limit, and no capacitance step was kept.
+
+The hold misses in t17 to t28 are scan hops from a register on one clock
+gate's branch to one on another, and which hops came out thin moved from
+trial to trial. A hop in the least-squares update read +0.092 ns in the
+routed stage, +0.034 ns in the same stage with the LEF's cut resistances,
+and +0.054 ns in sign-off. Repair on the LEF's values (t21) met hold with
+room but found 1,455 misses across the mixed corners of the stage, broke
+the cell bound and left setup at +0.244 ns. More hold uncertainty on the
+units where sign-off found the thin ends (t22 to t28) each mended those
+ends and left others. The same uncertainty on every register of the top
+(t29) added 52 hold buffers in the routed repair and met the floor. Lower
+recovery margins at the top (t26, t27) added cells instead of saving them.
