@@ -9,7 +9,7 @@ import re
 import sys
 from collections import Counter
 
-from scan_netlist import NetlistError, Design, compile_function
+from scan_netlist import NetlistError, Design, compile_function, is_spare
 
 # Control inputs that the bench drives itself
 BENCH_PORTS = ("clk", "scan_en", "scan_in", "scan_out")
@@ -368,7 +368,7 @@ def prepare(arguments):
     generator = random.Random(arguments.seed)
 
     # The description against the netlist
-    scan_flops = {instance.name for instance in design.instances if instance.cell.scan}
+    scan_flops = {instance.name for instance in design.instances if instance.cell.scan and not is_spare(instance)}
     listed = [cell[2] for chain in chains for cell in chain["flops"]]
     if len(set(listed)) != len(listed) or set(listed) != scan_flops:
         raise NetlistError(f"the description lists {len(set(listed))} flip-flops, the netlist has {len(scan_flops)}")

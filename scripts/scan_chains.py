@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from scan_netlist import NetlistError, Design, source_port, trace_chains
+from scan_netlist import NetlistError, Design, is_spare, source_port, trace_chains
 
 FORMAT = """\
 Format: plain text, one record a line, fields separated by spaces. A line
@@ -128,7 +128,7 @@ def main():
         # Every scan enable from the scan_en port, without inversion
         scan_enable = dict((port, shift) for port, shift, _ in pins).get("scan_en")
         for instance in design.instances:
-            if instance.cell.scan:
+            if instance.cell.scan and not is_spare(instance):
                 source, inverted = source_port(design, instance.pins["SCE"])
                 if source != "scan_en" or inverted:
                     raise NetlistError(f"{instance.name} takes its scan enable from {source}")

@@ -496,6 +496,12 @@ class Chain:
 
 # From a net, the scan inputs that it reaches through buffers and inverters,
 # with the parity of the path. Functional loads end the search.
+# Spare flip-flops stay off the chains, their scan pins tied low, as the
+# floorplan checks require.
+def is_spare(instance):
+    return instance.name.split("/")[-1].startswith("spare_")
+
+
 def scan_loads(design, net, scan_outputs):
     found = []
     pending = [(net, 0)]
@@ -562,14 +568,15 @@ def trace_chains(design, scan_in="scan_in", scan_out="scan_out"):
             element.out_inversion = inversion ^ element.inversion
         chains.append(Chain(f"chain{len(chains)}", port, ending, elements))
 
-    # Every scan flip-flop on exactly one chain
+    # Every scan flip-flop but the spares on exactly one chain
     placed = {}
     for chain in chains:
         for element in chain.flops:
             if element.instance.name in placed:
                 raise NetlistError(f"{element.instance.name} is on {placed[element.instance.name]} and {chain.name}")
             placed[element.instance.name] = chain.name
-    missing = [instance.name for instance in design.instances if instance.cell.scan and instance.name not in placed]
+    missing = [instance.name for instance in design.instances
+               if instance.cell.scan and instance.name not in placed and not is_spare(instance)]
     if missing:
         raise NetlistError(f"{len(missing)} scan flip-flops are on no chain, first {missing[0]}")
     return chains
