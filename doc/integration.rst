@@ -169,7 +169,11 @@ equal flat timing at every corner (-1.302, -0.807 and -0.525 ns for
 release 1.3's layouts (run record of release 1.3, section 1).
 
 The spread of the late arrivals over all registers and memories of both
-levels is bounded at 0.7 ns by ``make check-flat-timing``. The chip's clock uncertainty
+levels is 0.783 ns at the slow corner and 0.297 ns at the fast one on
+release 1.3's layouts (``make check-flat-timing``), over the
+specification's 0.7 ns at the slow corner (release 1.2: 0.589 ns). The
+latest are the 48 input registers of the east port's fourth queue, at
+3.534 ns. The chip's clock uncertainty
 (jitter and the chip's own skew at ``clk``) must stay within the 0.26 ns of
 setup and 0.05 ns of hold that the block was closed with.
 

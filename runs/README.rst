@@ -96,4 +96,5 @@ top    t26        t25, recovery above 0.65 ns                 detailed route   +
 top    t27        t25, recovery above 0.55 ns                 detailed route   +0.625   0      +0.092   --        --   --       release-1.3
 top    t28        t25 on p11                                  sign-off slack   +0.479   0      +0.072   --        --   --       release-1.3
 top    t29        t28, every register's hold uncertainty      sign-off slack   +0.460   0      +0.107   --        --   --       release-1.3
+top    t30        t29, clock gates at their registers         sign-off slack   +0.418   0      +0.056   --        --   --       release-1.3
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

@@ -134,6 +134,8 @@ t26    t25 with recovery above 0.65 ns                   --       --       --   
 t27    t25 with recovery above 0.55 ns                   --       --       --        139,822
 t28    t25 on p11                                        +0.479   +0.072   --        139,092
 t29    t28 with the uncertainty on every register        +0.460   +0.107   --        139,182
+t30    t29 with each top clock gate moved to the         +0.418   +0.056   --        138,960
+       centre of its registers before the tree
 =====  ================================================  =======  =======  ========  ========
 
 Trials t17 to t27 ran on the first mend's partition (p9 for t17, p10 for
@@ -161,3 +163,51 @@ units where sign-off found the thin ends (t22 to t28) each mended those
 ends and left others. The same uncertainty on every register of the top
 (t29) added 52 hold buffers in the routed repair and met the floor. Lower
 recovery margins at the top (t26, t27) added cells instead of saving them.
+
+Flat timing over both levels (``make check-flat-timing``) was first run on
+t29 in the release run, and found the clock spread across the hierarchy at
+0.783 ns against the specification's 0.7 ns at the slow corner. The latest
+sinks are the 48 input registers of the east port's fourth queue (3.534
+ns): their clock gate drives 61 fF of wire at 0.393 ns of slew to its
+branch's first buffer, 0.485 ns in all. The top's own registers span 0.750
+ns. Trial t30 moved every top clock gate to the centre of its registers
+before the tree was built: the top's own spread fell to 0.445 ns, but the
+top's registers then arrived later against the partitions', the spread
+across the hierarchy was 0.706 ns and sign-off's hold fell to +0.056 ns.
+It was not kept, and the miss stands in ``signoff/pending``.
+
+3 Release runs
+==============
+
+Two clean clones beside the locked limits, each with an empty ``build/``
+folder, ran ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``
+on 2026-12-23. Both built the same layouts byte for byte as the working
+tree's trials p11 and t29.
+
+===========  ===========  ================================  ========================================
+Commit       Start (UTC)  ``dsb_part``                      ``dsb_top``
+===========  ===========  ================================  ========================================
+``9f72777``  07:00        SIGNOFF PASS, 30 passed           SIGNOFF FAIL, 30 passed, record failed
+``959c718``  08:24        SIGNOFF PASS, 30 passed           SIGNOFF PASS, 31 passed
+===========  ===========  ================================  ========================================
+
+The first run's record check failed on one figure:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+         fail wire_length_um: 2.5561e+06, recorded as 2.659e+06 (within 5.32e+04)
+
+``runs/signoff.csv`` still held the figures of ``fd0d2cc``'s layouts. It
+was written again from the first run's two reports, every figure that they
+mark as recorded, and the second run's record checks passed 18 of 18 and
+20 of 20. In both runs three own checks failed: ``check-flat-timing``
+(clock spread 0.783 ns against 0.7 ns, section 2), ``check-power``
+(85.103 mW at full load against 83.0 mW) and ``check-scan-capture``, whose
+chain tracer counted the spare flip-flops as unchained. The tracer of
+commit ``9deee1f`` leaves the spares out; run in the first release run's
+clone on the same layouts, the check passed with 0 of 23,456 bits
+differing in the partition and 0 of 112,145 at the top. The other own
+checks passed, among them the cell count (139,182 against 139,500), the
+tie and spare rules, the scan shift through all 20 chains, the gated share
+(99.73%), the reset check, the memory enables and the tree slews.
