@@ -165,8 +165,9 @@ tree must allow for the flat insertion delays above, and the chip's timing
 of the east outputs must add 0.23 ns at the slow corner, 0.14 ns at the
 typical and 0.09 ns at the fast one to the views' arcs. The west setup arcs
 equal flat timing at every corner (-1.302, -0.807 and -0.525 ns for
-``s_axis_tdata[0]``). The figures come from ``make measure-view-arcs`` on
-release 1.3's layouts (run record of release 1.3, section 1).
+``s_axis_tdata[0]``). The figures come from the scripts of ``make
+measure-view-arcs``, run in the working tree on layouts that the release
+run rebuilt byte for byte (run record of release 1.3, section 1.4).
 
 The spread of the late arrivals over all registers and memories of both
 levels is 0.783 ns at the slow corner and 0.297 ns at the fast one on

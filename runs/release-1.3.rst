@@ -84,8 +84,11 @@ views' and name the miss.
 -------------------------
 
 On release 1.3's own layouts the figures are as below, the views from the
-flow of this release and flat timing on sign-off's extraction (``make
-measure-view-arcs``).
+flow of this release and flat timing on sign-off's extraction. They come
+from the scripts of ``make measure-view-arcs`` (``scripts/view_arcs.py``
+and ``scripts/measure_view_arcs.tcl``), run by hand in the working tree on
+trial t29, whose DEF files both release runs rebuilt byte for byte; the
+release run's own step had not finished when this was written.
 
 ======  ==================  ==============  ==============
 Corner  Figure (ns)         View            Flat
