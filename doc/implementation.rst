@@ -458,7 +458,10 @@ gate-level runs failed from random starts with it; it stands in
   than the extraction.
 - Hold. Hold repair pads only the ends under its margin. The partition keeps
   0.1 ns through global route and 0.12 ns after the route, with 0.05 ns more
-  uncertainty at the snapshot memories' clocks. The top mends misses under
+  uncertainty at the snapshot memories' clocks; after the route it extracts
+  with the technology LEF's cut resistances, since on the platform's values
+  it read a scan hop into the symbol queue at +0.12 ns where sign-off read
+  +0.078 ns, under the floor of 0.09 ns. The top mends misses under
   0.05 ns in the tree and global route stages. After the route it extracts
   with the technology LEF's cut resistances, as sign-off does, where the
   platform's values (a tenth of them) read the scan hops between clock-gate
@@ -499,7 +502,7 @@ AND-OR                 ``sg13g2_a21o_1``           1
 Two-input multiplexer  ``sg13g2_mux2_1``           1
 XOR                    ``sg13g2_xor2_1``           1
 Buffer                 ``sg13g2_buf_2``            1
-Scan flip-flop         ``sg13g2_sdfrbpq_1``        2
+Scan flip-flop         ``sg13g2_sdfrbpq_1``        1
 Tie-low                ``sg13g2_tielo``            4
 Tie-high               ``sg13g2_tiehi``            1
 =====================  ==========================  =====
@@ -511,8 +514,8 @@ its centre to the group's) of a full group.
 =========  ========  ======  ==================  ===========
 Level      Grid      Groups  Pitch               Spare cells
 =========  ========  ======  ==================  ===========
-Partition  6 x 3     18      274.8 x 274.7 um    306
-Top        10 x 2    20      335.7 x 155.0 um    340
+Partition  6 x 3     18      274.8 x 274.7 um    288
+Top        10 x 2    20      335.7 x 155.0 um    320
 =========  ========  ======  ==================  ===========
 
 The partition's grid covers its core, and the groups that fall on the
@@ -530,7 +533,11 @@ clock from ``clk``, so that the tree builder clocks and balances them with
 the other registers and an ECO that uses one needs no clock wire. They hold
 a constant and are not on the scan chains, so that the chains and the scan
 tests stay as they are. An ECO that uses one stitches it if it must be
-tested.
+tested. A group holds one flip-flop: with two a group, the 184 spare
+flip-flops of both levels drew 0.925 mW at full load on their clock edges
+alone, and the tree reached 184 pins more to balance them (run record of
+release 1.3, section 6). One a group keeps a spare flip-flop within 200 um
+of every register.
 
 Spares count towards utilization but not towards the cell count against the
 estimate. ``make handoff`` lists each level's spares with their places. The

@@ -381,7 +381,8 @@ enables (specification, section 13), which change no port, register value
 or cycle. The partition's views are new, and the top integrates them.
 
 Each level carries spare groups on a grid: 18 in each partition and 20 in
-the top's spine, 17 cells a group, every register within 200 um of one.
+the top's spine, 16 cells a group with one flip-flop, every register
+within 200 um of one.
 ``make handoff`` writes ``dsb_part.spares.csv`` and ``dsb_top.spares.csv``
 with each spare's instance, cell, place in um, orientation and group. The
 spare flip-flops take their clock from ``clk`` and hold a constant, off the

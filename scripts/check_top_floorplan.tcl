@@ -203,7 +203,7 @@ verdict spare_ties [expr {[llength [dict get $faults ties]] == 0}] \
     $spare_tie_pins $spare_tie_reach [lrange [dict get $faults ties] 0 1]]
 verdict spare_outputs [expr {[llength [dict get $faults outputs]] == 0}] \
   "[llength [dict get $faults outputs]] spare outputs connected [lrange [dict get $faults outputs] 0 1]"
-verdict spare_clock [expr {[llength [dict get $faults clock]] == 0 && [llength $spare_flops] == 2 * $planned}] \
+verdict spare_clock [expr {[llength [dict get $faults clock]] == 0 && [llength $spare_flops] == [llength $spare_clock_pins] * $planned}] \
   "[llength $spare_flops] spare flip-flops, [llength [dict get $faults clock]] off clk [lrange [dict get $faults clock] 0 1]"
 verdict spare_hold [expr {[llength [dict get $faults hold]] == 0}] \
   "[llength [dict get $faults hold]] spare cells or nets not dont_touch and fixed [lrange [dict get $faults hold] 0 1]"

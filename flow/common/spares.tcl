@@ -23,26 +23,31 @@ set spare_tie_ports {tielo L_LO tiehi L_HI}
 # Cells of a group by row, from the bottom, each tie cell among its loads
 set spare_layout {
   {flop_0 tiehi_0 tielo_0 nand2_0}
-  {flop_1 tielo_1 nand2_1 nor2_1}
+  {tielo_1 nand2_1 nor2_1}
   {nor2_0 inv_0 tielo_2 inv_1 a21o_0 mux2_0 tielo_3 xor2_0 buf_0}
 }
 
-# Tied inputs by tie cell. The flip-flops hold a constant, with the scan
-# path shut, and stay off the scan chains.
+# Tied inputs by tie cell. The flip-flop holds a constant, with the scan
+# path shut, and stays off the scan chains. A group holds one flip-flop:
+# on release 1.3's first layouts with two a group, the 184 spare
+# flip-flops of both levels drew 0.925 mW at full load on their clock
+# edges alone, and the tree that balances them with the other registers
+# reached 184 pins more. One a group keeps a spare flip-flop within
+# spare_reach of every register.
 set spare_ties {
   tielo_0 {flop_0/D flop_0/SCD flop_0/SCE nand2_0/A nand2_0/B}
-  tielo_1 {flop_1/D flop_1/SCD flop_1/SCE nand2_1/A nand2_1/B nor2_1/A nor2_1/B}
+  tielo_1 {nand2_1/A nand2_1/B nor2_1/A nor2_1/B}
   tielo_2 {nor2_0/A nor2_0/B inv_0/A inv_1/A a21o_0/A1 a21o_0/A2 a21o_0/B1}
   tielo_3 {mux2_0/A0 mux2_0/A1 mux2_0/S xor2_0/A xor2_0/B buf_0/A}
-  tiehi_0 {flop_0/RESET_B flop_1/RESET_B}
+  tiehi_0 {flop_0/RESET_B}
 }
-set spare_clock_pins {flop_0/CLK flop_1/CLK}
+set spare_clock_pins {flop_0/CLK}
 
 # -----------------------------------------------------------------------------
 # Grid by level
 # -----------------------------------------------------------------------------
 
-# About 1% of a level's placed cells are spares, 17 cells a group, on a
+# About 1% of a level's placed cells are spares, 16 cells a group, on a
 # grid whose cells are near square. A register can be as far from a group
 # as half the diagonal of a grid cell, and spare_reach bounds that
 # straight-line distance, from the register's centre to the group's.

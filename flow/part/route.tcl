@@ -6,6 +6,7 @@ read_db $::env(PART_DIR)/6_grt.odb
 set timing_corners {slow fast}
 source flow/common/libraries.tcl
 source flow/common/settings.tcl
+source flow/common/cuts.tcl
 
 # Scan enable free, as in the earlier stages
 set ::clock_tree_built 1
@@ -33,7 +34,13 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # controller's registers read up to 32 ps thinner (+0.088 ns), so their
 # clocks take 0.02 ns more; a margin of 0.14 ns for all ends took 334
 # buffers against 138.
+# The platform's wire values hold each cut layer at a tenth of the
+# technology LEF's resistance, which sign-off takes whole. On them this
+# stage read a scan hop into the symbol queue at +0.12 ns of hold where
+# sign-off read +0.078 ns, under its floor of 0.09 ns, so the repair
+# extracts with the LEF's cut resistances, as the top's does.
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set_lef_cut_resistances $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set memory_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"] \
   -filter "name == A_CLK"]
 set_clock_uncertainty -hold 0.1 $memory_clocks

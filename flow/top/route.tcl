@@ -47,7 +47,10 @@ set_lef_cut_resistances $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 # 308 fF there against the cells' 300 fF. Every pin is held to 300/1.12
 # fF here.
 set_max_capacitance [expr {0.300 / 1.12}] [current_design]
-set_clock_uncertainty -hold [expr {0.05 + 0.03}] $memory_clocks
+# The memories' data pins read 0.023 ns thinner still at sign-off's fast
+# corner than the other ends (+0.087 ns on one layout, under sign-off's
+# floor of 0.09 ns), so their clocks take 0.03 ns more.
+set_clock_uncertainty -hold [expr {0.05 + 0.06}] $memory_clocks
 set_clock_uncertainty -hold [expr {0.05 + 0.03}] $register_clocks
 repair_routed_timing \
   -recover \
