@@ -26,12 +26,12 @@ names another run. The pictures and section 5 are release 1.3's.
    :width: 330
    :alt: Routed layout of dsb_part
 
-The first picture shows the routed top level of release 1.3 (trial t39 of
+The first picture shows the routed top level of release 1.3 (trial t49 of
 its run record) with its four partitions, the spine and the three 64x64
 memories, the spare-cell groups marked in magenta. The second shows one
 routed partition, 1,658.40 x 831.60 um, with its two 512x32 snapshot
-memories at the south edge and its pins on the north edge (trial p12). Both
-are drawn from the GDS of the release run of ``59906c4``.
+memories at the south edge and its pins on the north edge (trial p21). Both
+are drawn from the GDS of the release run of ``db96a67``.
 
 2 Hand-off views
 ================
@@ -124,13 +124,14 @@ limit is left to the chip's grid up to the taps.
 ============================================  ==============  ==============
 Power                                         Block's drop    Left to chip
 ============================================  ==============  ==============
-Sign-off workload (48.5 mW)                   0.37%           --
-Full load, all 24 slots running (101 mW)      0.76%           --
-1.25 times full load (126 mW)                 0.95%           1.05%
+Sign-off workload (47.6 mW)                   0.35%           --
+Full load, all 24 slots running (97.9 mW)     0.72%           --
+1.25 times full load (122 mW)                 0.90%           1.10%
 ============================================  ==============  ==============
 
 The figures are ``VDD``'s, the larger rail. The first row is sign-off's
-analysis of the top (0.33%) plus the partition (0.040%). The other two
+analysis of the top (0.316%) plus the partition (0.033%) in the release
+run of ``db96a67``. The other two
 scale it by power, since the drop analysis ran on the whole-run average
 (block power run record, section 3.1).
 
@@ -151,28 +152,28 @@ sign-off makes it.
 =========  ===============================  ==============================
 Corner     Insertion delay, top's view      Insertion delay, flat timing
 =========  ===============================  ==============================
-slow       2.464 to 3.097 ns                2.536 to 3.251 ns
-typ        1.496 to 1.895 ns                1.542 to 1.989 ns
-fast       0.960 to 1.221 ns                0.977 to 1.282 ns
+slow       2.752 to 3.236 ns                2.786 to 3.396 ns
+typ        1.662 to 2.018 ns                1.719 to 2.118 ns
+fast       1.069 to 1.313 ns                1.088 to 1.379 ns
 =========  ===============================  ==============================
 
-The views' latest insertion lies up to 0.154 ns under flat timing, and
-their clock-to-output delay of the east port up to 0.221 ns under it (3.751
-ns flat against 3.530 ns at the slow corner for ``m_axis_tdata[0]``). The
-view writer times the paths behind the block's clock gates short: the
-same session's own timing of that port is within 0.05 ns of flat timing,
-and the east port's registers sit behind two gates. This is a miss of the
+The views' latest insertion lies up to 0.160 ns under flat timing, and
+their clock-to-output delay of the east port up to 0.235 ns under it (4.104
+ns flat against 3.869 ns at the slow corner for ``m_axis_tdata[0]``). The
+view writer times the paths behind the block's clock gates short: on the
+layouts of trial t39 the same session's own timing of that port was within
+0.05 ns of flat timing, and the east port's registers sit behind two gates. This is a miss of the
 hand-off views. The chip's tree must allow for the flat insertion delays
-above, and the chip's timing of the east outputs must add 0.23 ns at the
-slow corner, 0.14 ns at the typical and 0.09 ns at the fast one to the
+above, and the chip's timing of the east outputs must add 0.24 ns at the
+slow corner, 0.15 ns at the typical and 0.10 ns at the fast one to the
 views' arcs. The west setup arcs equal flat timing at every corner
-(-1.537, -0.959 and -0.632 ns for ``s_axis_tdata[0]``). The figures come
-from the scripts of ``make measure-view-arcs``, run in the working tree on
-release 1.3's layouts (trials p12 and t39).
+(-1.987, -1.211 and -0.754 ns for ``s_axis_tdata[0]``, flat -1.987, -1.210
+and -0.754 ns). The figures come from ``make measure-view-arcs`` in the
+release run of ``db96a67`` (trials p21 and t49 of the run record).
 
 The spread of the late arrivals over all registers and memories of both
-levels is 0.449 ns at the slow corner and 0.202 ns at the fast one on the
-same layouts (``make check-flat-timing``'s script), within the
+levels is 0.317 ns at the slow corner and 0.177 ns at the fast one on the
+same layouts (``make check-flat-timing`` in the same run), within the
 specification's 0.7 ns. The chip's clock uncertainty (jitter and the
 chip's own skew at ``clk``) must stay within the 0.26 ns of setup and
 0.05 ns of hold that the block was closed with.

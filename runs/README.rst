@@ -107,4 +107,23 @@ top    t36        LEF cuts, +0.05 ns, setup aim 0.60 ns       flat timing      +
 top    t37        LEF cuts, +0.03 ns, setup aim 0.70 ns       sign-off slack   +0.645   0      +0.102   --        --   498,110  release-1.3
 top    t38        t37, pins held to 268 fF in the repair      sign-off slack   +0.639   0      +0.102   --        --   498,265  release-1.3
 top    t39        t38, routed antenna repair at 15% margin    flat timing      +0.639   0      +0.101   --        --   --       release-1.3
+part   p13        leaves aim at 270 ps                        sign-off slack   +0.680   0      +0.098   --        --   --       release-1.3
+part   p14        leaves aim at 320 ps                        sign-off slack   +0.722   0      +0.090   --        --   --       release-1.3
+part   p15        leaves aim at 245 ps                        sign-off slack   +0.802   0      +0.107   --        --   --       release-1.3
+part   p16        recovery above 0.35 ns                      detailed route   +0.649   0      --       --        --   --       release-1.3
+part   p17        recovery above 0.25 ns                      detailed route   +0.605   0      --       --        --   --       release-1.3
+top    t40        tree skew limit 0.25 ns                     flat timing      +0.563   0      +0.095   --        --   --       release-1.3
+top    t41        gates left in place, buffer beside each     flat timing      +0.645   0      +0.084   --        --   --       release-1.3
+top    t42        partition pins aligned by sg13g2_buf_2      flat timing      +0.559   0      +0.101   --        --   --       release-1.3
+top    t43        t42, tree skew limit 0.20 ns                flat timing      +0.517   0      +0.072   --        --   --       release-1.3
+part   p18        gates left where placed                     detailed route   --       --     --       --        --   --       release-1.3
+top    t44        t42 on p18                                  flat timing      +0.465   0      +0.092   --        --   --       release-1.3
+part   p19        spare flip-flops behind a shut gate         detailed route   --       --     --       --        --   --       release-1.3
+top    t45        shut spare gates, on p19                    flat timing      +0.617   0      +0.080   --        --   --       release-1.3
+part   p20        one spare flip-flop a group                 sign-off slack   +0.773   0      +0.078   --        --   --       release-1.3
+top    t46        one spare flip-flop a group, with t42       flat timing      +0.524   0      +0.078   --        --   --       release-1.3
+top    t47        one spare flip-flop a group, on p20         flat timing      +0.626   0      +0.078   --        --   --       release-1.3
+part   p21        p20, routed repair on the LEF's cuts        sign-off slack   +0.773   0      +0.108   --        --   605,068  release-1.3
+top    t48        t47 on p21                                  flat timing      +0.627   0      +0.087   --        --   --       release-1.3
+top    t49        t48, memory clocks +0.03 ns hold            sign-off slack   +0.627   0      +0.096   --        --   510,694  release-1.3
 =====  =========  ==========================================  ===============  =======  =====  =======  ========  ===  =======  ==========

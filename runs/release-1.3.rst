@@ -337,3 +337,133 @@ ended ``SIGNOFF PASS dsb_top: 31 passed; not applicable: frozen, rebuilt,
 faults``, the antenna check among them, with the lock, record and goals
 checks passed at both levels. Its own checks and ``make handoff`` had not
 finished when this was written.
+
+6 Full-load power of the clock mend
+===================================
+
+6.1 Cause
+---------
+
+The release run of ``6b0131b`` (p12, t39; section 7) read 85.390 mW at full
+load against 85.103 mW on section 3's layouts (p11, t29). The project's
+power breakdown (``make breakdown``) on both, with the same bench run:
+
+===============================  ==========  ==========
+Class, mW                        p11, t29    p12, t39
+===============================  ==========  ==========
+Top's clock tree and gates       1.441       1.720
+Partitions' clock network, 4x    12.797      12.968
+Flip-flops and latches           46.685      46.700
+Logic                            24.182      24.002
+Standard cells in all            85.103      85.390
+===============================  ==========  ==========
+
+Read from the routed databases, the top's free-running tree (the part
+that no clock gate stops) held 102 buffers on t39 against 57 on t29, and
+1.06 mW against 0.75 mW at its clock's full rate. With every gate at its
+registers, the gated branches are shorter, so the tree builder delays the
+gates and the free-running registers more to meet the latest branch: it
+builds chains of one to five small buffers in front of single gates and
+of register groups, most of them at the top's 40 spare flip-flops, which
+lie on a grid over the whole spine. The partitions hold 144 spare
+flip-flops more. At full load the 184 spare flip-flops drew 0.925 mW on
+their clock edges alone, doing nothing.
+
+6.2 Trials
+----------
+
+Power below is the project's flat power script at full load, with the
+activity that the bench recorded on t39's netlists read onto each trial's
+netlists and sign-off's extraction of them: nets that a trial names anew
+(its own tree and repair buffers) take the activity propagated from their
+drivers. On t39 this gives 85.390 mW, as ``check-power`` does. Spread,
+setup and hold are flat timing as in section 4.
+
+=====  ====================================================  =======  =======  =======  ========
+Trial  Change                                                Spread   Setup    Hold     Power mW
+=====  ====================================================  =======  =======  =======  ========
+p13    partition leaves aim at 270 ps (was 220)              --       +0.680   +0.098   --
+p14    partition leaves aim at 320 ps                        --       +0.722   +0.090   --
+p15    partition leaves aim at 245 ps                        --       +0.802   +0.107   --
+p16    partition recovery above 0.35 ns (was 0.45)           --       --       --       --
+p17    partition recovery above 0.25 ns                      --       --       --       --
+t40    top tree skew limit 0.25 ns (was 0.15)                0.725    +0.563   +0.095   --
+t41    gates left where placed, a buffer beside each gate    0.320    +0.645   +0.084   85.514
+       farther than 100 um from its registers
+t42    partition pins' alignment buffers sg13g2_buf_2        0.463    +0.559   +0.101   85.317
+t43    t42 and top tree skew limit 0.20 ns                   0.807    +0.517   +0.072   --
+p18    partition gates left where placed
+t44    t42 on p18                                            0.731    +0.465   +0.092   --
+p19    each spare group's flip-flops behind a shut gate
+t45    top with shut spare gates, on p19                     0.777    +0.617   +0.080   --
+p20    one spare flip-flop a group                           --       +0.773   +0.078   --
+t46    one spare flip-flop a group on p20, with t42          0.533    +0.524   +0.078   --
+t47    one spare flip-flop a group on p20                    0.539    +0.626   +0.078   84.668
+p21    p20, routed repair on LEF cuts                        --       +0.773   +0.108   10.668
+t48    t47 on p21                                            0.317    +0.627   +0.087   --
+t49    t48, memories' clocks 0.03 ns more hold uncertainty   0.317    +0.627   +0.096   84.690
+       in the top's routed repair
+=====  ====================================================  =======  =======  =======  ========
+
+Partition rows give the partition's own sign-off slack (setup at the slow
+corner, hold at the fast one) where sign-off's timing was run on it, and
+p21's power is its sign-off power; top rows give flat timing of both levels
+and the power of the whole block at full load.
+
+- p13 to p15 change the partition alone. At 270 ps sign-off read the
+  partition's clock slew at the typical corner at 154.0 ps and at 320 ps
+  162.2 ps, against the limit of 150 ps (107.7 ps at 220 ps). At 245 ps it
+  read 146.9 ps and 10.805 mW against 10.816 mW, with the partition's own
+  skew up from 0.180 to 0.245 ns: too little for the risk. Sizing recovery
+  above 0.35 and 0.25 ns in place of 0.45 ns changed the partition's cell
+  area by 49 um2.
+- t40 and t43 let the tree builder leave more skew. t40 held 71 free-running
+  buffers; the spread broke the specification's 0.7 ns.
+- t41 is the layout that the clock mend replaced, with each far gate's
+  branch driven by a buffer beside the gate: the spread was the best seen,
+  but the free-running tree then reached the gates by long wires, and the
+  block drew more.
+- p18 and t44 show that the partition needs its gates at their registers:
+  its own spread was 0.351 ns against 0.192 ns.
+- p19's shut gates stop the clock in timing, so sign-off would count 184
+  registers unclocked. It was not kept.
+- p20 halves the spare flip-flops. It read hold at +0.078 ns at
+  sign-off's fast corner, under the floor of 0.09 ns, where the flow's
+  routed repair read +0.12 ns on the platform's tenth cut resistances; p21
+  repairs on the LEF's, as the top has since section 4 (259 hold buffers
+  in each partition), and sign-off then read +0.108 ns. t48's top read hold
+  at +0.087 ns into a memory's data pin; t49 gives the memories' clocks
+  0.03 ns more hold uncertainty in the top's routed repair.
+
+7 Release runs of the power mend
+================================
+
+Clean clones beside the locked limits, each with an empty ``build/``
+folder, ran ``make signoff SIGNOFF_FLAGS=--release`` and then
+``make handoff``.
+
+===========  =================  ==========  ========================  ========================
+Commit       Start (UTC)        Trials      ``dsb_part``              ``dsb_top``
+===========  =================  ==========  ========================  ========================
+``6b0131b``  20:42, 2026-12-23  p12, t39    SIGNOFF PASS, 30 passed   SIGNOFF PASS, 31 passed
+``db96a67``  23:58, 2026-12-23  p21, t49    SIGNOFF PASS, 30 passed   SIGNOFF PASS, 31 passed
+===========  =================  ==========  ========================  ========================
+
+The run of ``6b0131b`` rebuilt t39's DEF files and ended ``SIGNOFF STEPS
+FAILED: check-power`` (85.390 mW); every other own check passed, and its
+``make handoff`` wrote 34 files. It is not release 1.3.
+
+The run of ``db96a67`` built the DEF files of p21 and t49 byte for byte as
+the working tree's trials. The lock, record and goals checks passed at both
+levels. Sign-off figures: partition setup +0.773 ns, hold +0.108 ns,
+10.668 mW, static drop 0.033%; top setup +0.627 ns, hold +0.096 ns,
+47.616 mW, static drop 0.316%. ``check-power`` read 84.537 mW at full load
+(clock network 14.052, flip-flops 46.276, logic 24.212 mW; idle 8.6%, one
+partition 19.4%), under section 3's 85.103 mW and over the bound of
+83.0 mW. ``check-scan-capture`` passed at both levels (0 of 23,338 bits
+differ in the partition and 0 of 112,547 at the top), as did the floorplan,
+spare, pilot-loop, update-arrival, reset, memory-enable and gated-share
+checks; the cell count was 139,234 against 139,500, and
+``measure-view-arcs`` gave the figures of the hand-off notes, section 5.
+The run ended ``SIGNOFF STEPS FAILED: check-power``. Its ``make handoff``
+wrote 34 files (558.5 MB) with their manifest.
